@@ -22,8 +22,8 @@ TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version 2>/dev/null)
 
 # Settings that every stage reads, and those of each stage by prefix
 SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
-COMMON_SETTINGS := $(filter-out SYNTH_% FLOOR_% PDN_% SCAN_% STITCH_% PLACE_%,$(SETTINGS))
-stage_settings = $(foreach name,$(COMMON_SETTINGS) $(filter $(1)_%,$(SETTINGS)),$(name)=$($(name)))
+COMMON_SETTINGS := $(filter-out SYNTH_% FLOOR_% PDN_% SCAN_% STITCH_% PLACE_% TIMING_% CTS_% ROUTE_%,$(SETTINGS))
+stage_settings = $(foreach name,$(COMMON_SETTINGS) $(filter $(addsuffix _%,$(1)),$(SETTINGS)),$(name)=$($(name)))
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings changes, so a fresh
 # checkout with new file dates redoes nothing.
@@ -44,7 +44,8 @@ define run
 endef
 
 .PHONY: all synth views floorplan pdn scan global_place detail_place place timing image \
-	checks check ci four_state model_check scan_stitch scan_shift clean FORCE
+	cts global_route detail_route final gds handoff clock_report signoff \
+	checks check ci four_state model_check scan_stitch scan_shift capture_pulse clean FORCE
 
 all: detail_place checks check scan_shift timing image
 
@@ -117,8 +118,6 @@ $(BUILD)/global_place.odb: $(STAMPS)/global_place.sum
 global_place: $(BUILD)/global_place.odb
 
 # Scan chains, stitched by placement
-# The stitched database feeds only the shift simulation so far: with the chains carried into
-# detailed placement, global routing stopped with GRT-0229 (run 005).
 $(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb flow/scan_stitch.tcl FORCE
 	$(call stamp,STITCH)
 
@@ -137,9 +136,18 @@ $(REPORTS)/scan_shift.txt: $(BUILD)/scan_stitch.v $(REPORTS)/scan_chains.txt \
 
 scan_shift: $(REPORTS)/scan_shift.txt
 
+# Capture pulse simulation over 200 trigger phases
+CAPTURE_NETLIST ?= $(BUILD)/final.v
+
+$(REPORTS)/capture_pulse.txt: $(CAPTURE_NETLIST) scripts/capture_pulse_sim.sh scripts/capture_pulse_sim.sv
+	$(call run,capture_pulse,scripts/capture_pulse_sim.sh $(CAPTURE_NETLIST) $(BUILD)/capture_sim)
+	grep '^capture_pulse: ' $(LOGS)/capture_pulse.log > $@
+
+capture_pulse: $(REPORTS)/capture_pulse.txt
+
 # Repair and detailed placement
-$(STAMPS)/detail_place.sum: $(BUILD)/global_place.odb $(SDC_FILES) flow/detail_place.tcl \
-		flow/libraries.tcl FORCE
+$(STAMPS)/detail_place.sum: $(BUILD)/scan_stitch.odb $(SDC_FILES) flow/detail_place.tcl \
+		flow/constraints.tcl flow/libraries.tcl FORCE
 	$(call stamp,PLACE)
 
 $(BUILD)/detail_place.odb: $(STAMPS)/detail_place.sum
@@ -147,10 +155,100 @@ $(BUILD)/detail_place.odb: $(STAMPS)/detail_place.sum
 
 detail_place place: $(BUILD)/detail_place.odb
 
+# Clock trees, the clk_cfg root delay, and repair after the trees
+$(STAMPS)/cts.sum: $(BUILD)/detail_place.odb $(SDC_FILES) flow/cts.tcl flow/cfg_root_delay.tcl \
+		flow/constraints.tcl flow/corners.tcl FORCE
+	$(call stamp,CTS)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sum
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(BUILD)/cts.odb
+
+# Global routing, repair on its parasitics, and antenna repair
+$(STAMPS)/global_route.sum: $(BUILD)/cts.odb $(SDC_FILES) flow/global_route.tcl \
+		flow/constraints.tcl flow/corners.tcl FORCE
+	$(call stamp,CTS PLACE ROUTE)
+
+$(BUILD)/global_route.odb: $(STAMPS)/global_route.sum
+	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+global_route: $(BUILD)/global_route.odb
+
+# Detailed routing
+$(STAMPS)/detail_route.sum: $(BUILD)/global_route.odb flow/detail_route.tcl FORCE
+	$(call stamp,ROUTE)
+
+$(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sum
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+detail_route: $(BUILD)/detail_route.odb
+
+# Filler cells and the final database, DEF and netlist
+$(STAMPS)/final.sum: $(BUILD)/detail_route.odb $(SDC_FILES) flow/final.tcl flow/constraints.tcl \
+		flow/corners.tcl FORCE
+	$(call stamp,CTS ROUTE)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(STAMPS)/final.sum
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+final: $(BUILD)/final.odb
+
+# GDS
+$(STAMPS)/gds.sum: $(BUILD)/final.def $(SRAM_LEF) flow/gds.py FORCE
+	$(call stamp,GDS)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	$(call run,gds,klayout -zz -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -r flow/gds.py)
+
+gds: $(BUILD)/final.gds
+
+# Hand-off views: GDS, abstract LEF, netlist, and Liberty and SPEF at each corner
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
+	$(call run,views,VIEWS_ODB=$(BUILD)/final.odb VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
+	$(call run,views_$*,VIEWS_ODB=$(BUILD)/final.odb VIEWS_DIR=$(HANDOFF) VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sdc.txt: $(SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(SDC_FILES) $(HANDOFF)/
+	ls $(SDC_FILES) > $@
+
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/sdc.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+
+# Clock insertion delay and skew at every corner
+CLOCK_ODB ?= $(BUILD)/final.odb
+
+$(REPORTS)/clock_report.txt: $(CLOCK_ODB) scripts/clock_report.tcl $(SDC_FILES)
+	$(call run,clock_report,CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl)
+
+clock_report: $(REPORTS)/clock_report.txt
+
+# Whole sign-off of the routed design, and the project's own scripts
+# Every script runs even when one before it fails, and the target fails if any did.
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	@failed=0; \
+	$(SIGNOFF) --out $(BUILD)/signoff/wpc || failed=1; \
+	$(MAKE) scan_shift || failed=1; \
+	$(MAKE) capture_pulse || failed=1; \
+	$(MAKE) clock_report || failed=1; \
+	scripts/four_state_sim.sh || failed=1; \
+	$(MAKE) handoff || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: at least one check failed"; exit 1; fi
+
 # Timing and congestion at placement
-$(STAMPS)/timing.sum: $(BUILD)/detail_place.odb $(SDC_FILES) flow/timing.tcl \
+$(STAMPS)/timing.sum: $(BUILD)/detail_place.odb $(SDC_FILES) flow/timing.tcl flow/constraints.tcl \
 		flow/libraries.tcl FORCE
-	$(call stamp,PLACE)
+	$(call stamp,PLACE TIMING)
 
 $(REPORTS)/timing.rpt: $(STAMPS)/timing.sum
 	$(call run,timing,$(OPENROAD) flow/timing.tcl)
@@ -202,11 +300,13 @@ ci:
 	CHECK_ODB=$(BUILD)/detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "ci: scan shift simulation through every chain"
 	$(MAKE) scan_shift PLACE_GPL_FLAGS="$(CI_GPL_FLAGS)"
+	@echo "ci: capture pulse simulation of the stitched netlist"
+	$(MAKE) capture_pulse PLACE_GPL_FLAGS="$(CI_GPL_FLAGS)" CAPTURE_NETLIST=$(BUILD)/scan_stitch.v
 	@echo "ci: reference model against its generated cases"
 	$(MAKE) model_check
 	@echo "ci: four-state reset simulation"
 	scripts/four_state_sim.sh
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # Four-state reset simulation of the RTL
 four_state:

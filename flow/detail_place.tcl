@@ -1,10 +1,10 @@
 # Repair and detailed placement of wpc
 
 set build $::env(BUILD_DIR)
-read_db [file join $build global_place.odb]
+read_db [file join $build scan_stitch.odb]
 source flow/libraries.tcl
 set block [ord::get_db_block]
-read_sdc $::env(FLOW_SDC)
+source flow/constraints.tcl
 
 # Keep probe and low-power cells out of repair
 set_dont_use $::env(DONT_USE_CELLS)

@@ -91,3 +91,30 @@ export PLACE_PORT_BUFFER := sky130_fd_sc_hd__buf_4
 # Layer adjustments apply to global routing only, because the placer would inflate cells.
 export PLACE_LAYER_ADJUST := 0.45 0.35 0.10 0.10
 export PLACE_MAX_DISPLACEMENT := 200
+
+# Timing at placement
+export TIMING_ROUTE_FANOUT := 1000
+
+# Clock trees
+export CTS_FAST_CORNER := ff_n40C_1v95
+export CTS_ROOT_GROUPS := u_ctrl_wr clk_wr u_ctrl_rww clk_rww u_cfg_mux clk_cfg
+export CTS_ROOT_INSET := 12
+export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_TRUNKS := u_ctrl_wr/u_mux/u_cell/X u_ctrl_rww/u_mux/u_cell/X u_cfg_mux/u_cell/X
+export CTS_TRUNK_SPACING := 450
+export CTS_CLOCK_NETS := clk_wr_core clk_rww_core clk_cfg_core
+export CTS_CLUSTER_SIZE := 30
+export CTS_CLUSTER_DIAMETER := 100
+export CTS_CFG_ROOT_PIN := u_cfg_mux/u_cell/X
+export CTS_CFG_DELAY_COARSE := sky130_fd_sc_hd__clkdlybuf4s50_2
+export CTS_CFG_DELAY_FINE := sky130_fd_sc_hd__clkbuf_2
+export CTS_SETUP_MARGIN := 0.10
+export CTS_HOLD_MARGIN := 0.05
+export CTS_HOLD_BUFFER_PERCENT := 10
+
+# Routing
+export ROUTE_DIODE_CELL := sky130_fd_sc_hd__diode_2
+export ROUTE_ANTENNA_ITERATIONS := 5
+export ROUTE_END_ITERATION := 64
+export ROUTE_FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set reports [file join $build reports]
 read_db [file join $build detail_place.odb]
 source flow/libraries.tcl
-read_sdc $::env(FLOW_SDC)
+source flow/constraints.tcl
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
 foreach layer {met1 met2 met3 met4} adjustment $::env(PLACE_LAYER_ADJUST) {
@@ -43,7 +43,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   >> [file join $reports timing.rpt]
 
 # Congestion from global routing
-global_route -allow_congestion -verbose -congestion_report_file [file join $reports congestion.rpt]
+# The clock nets are left out, because they are still ideal before the trees are built, and
+# with their 2,000 pins each the router's overflow passes stopped on GRT-0229.
+global_route -allow_congestion -verbose -skip_large_fanout_nets $::env(TIMING_ROUTE_FANOUT) \
+  -congestion_report_file [file join $reports congestion.rpt]
 estimate_parasitics -global_routing
 report_clocks global_route
 report_checks -path_delay max -group_path_count 3 -digits 3 \

@@ -8,6 +8,8 @@ related_clocks = [["clk_wr", "clk_cfg"]]
 
 [files]
 synth = "build/wpc/synth.v"
+odb = "build/wpc/final.odb"
+gds = "build/wpc/final.gds"
 
 # Design-wide slew limit that the SDC sets
 [timing]
@@ -27,8 +29,11 @@ name = "capture"
 sdc = ["constraints/wpc_capture.sdc"]
 
 # Lookup table memory, one per track
+# The layout is made with a run-time copy of the kit's LEF that gives every input pin a gate
+# area, so that antenna repair protects it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/wpc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = [

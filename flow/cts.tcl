@@ -1,0 +1,85 @@
+# Clock trees of wpc
+
+set build $::env(BUILD_DIR)
+read_db [file join $build detail_place.odb]
+source flow/corners.tcl
+set block [ord::get_db_block]
+source flow/constraints.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
+
+# Place the clock controllers beside their ports
+source flow/clock_roots.tcl
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
+# Fix the controllers where they are, because the tree builder otherwise moves each test
+# multiplexer to the middle of its sinks.
+foreach inst $controller_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Build the trees below the test multiplexers
+# The port drives only its controller ahead of the multiplexer, so no tree is built there.
+# Sinks are clustered so that every leaf buffer drives a compact group, and the macros get
+# their own tree. Non-default rules are left off, because post-tree repair stopped on them
+# (ODB-0445) in other sky130 runs of this OpenROAD. Dummy loads are left off too, because
+# with both corners read the builder finds no layout for its dummy cell (CTS-0118).
+clock_tree_synthesis \
+  -clk_nets $::env(CTS_CLOCK_NETS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+
+# Lay the trunks and delay the clk_cfg root
+source flow/clock_trunk.tcl
+source flow/cfg_root_delay.tcl
+
+# Read the constraints again, so that the port budgets count from the built trees
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# Legalize the tree buffers
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+global_connect
+estimate_parasitics -placement
+
+# Report the trees
+puts "cts: clock trees before repair"
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+
+# Legalize the repair
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report the repaired design
+estimate_parasitics -placement
+puts "cts: after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+
+write_db [file join $build cts.odb]
+puts "cts: wrote [file join $build cts.odb]"
