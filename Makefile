@@ -22,7 +22,7 @@ TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version 2>/dev/null)
 
 # Settings that every stage reads, and those of each stage by prefix
 SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
-COMMON_SETTINGS := $(filter-out SYNTH_% FLOOR_% PDN_% SCAN_% STITCH_% PLACE_% TIMING_% CTS_% ROUTE_%,$(SETTINGS))
+COMMON_SETTINGS := $(filter-out SYNTH_% FLOOR_% PDN_% SCAN_% STITCH_% PLACE_% LEGAL_% TIMING_% CTS_% ROUTE_%,$(SETTINGS))
 stage_settings = $(foreach name,$(COMMON_SETTINGS) $(filter $(addsuffix _%,$(1)),$(SETTINGS)),$(name)=$($(name)))
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings changes, so a fresh
@@ -47,7 +47,7 @@ endef
 	cts global_route detail_route final gds handoff clock_report signoff \
 	checks check ci four_state model_check scan_stitch scan_shift capture_pulse clean FORCE
 
-all: detail_place checks check scan_shift timing image
+all: gds checks check scan_shift capture_pulse timing image handoff
 
 # Run-time copies of the SRAM views
 # Drop the 0.04 ns transition limit of the address and mask pins, which no cell meets, and
@@ -147,8 +147,8 @@ capture_pulse: $(REPORTS)/capture_pulse.txt
 
 # Repair and detailed placement
 $(STAMPS)/detail_place.sum: $(BUILD)/scan_stitch.odb $(SDC_FILES) flow/detail_place.tcl \
-		flow/constraints.tcl flow/libraries.tcl FORCE
-	$(call stamp,PLACE)
+		flow/constraints.tcl flow/legalize.tcl flow/libraries.tcl FORCE
+	$(call stamp,PLACE LEGAL)
 
 $(BUILD)/detail_place.odb: $(STAMPS)/detail_place.sum
 	$(call run,detail_place,$(OPENROAD) flow/detail_place.tcl)
@@ -156,9 +156,10 @@ $(BUILD)/detail_place.odb: $(STAMPS)/detail_place.sum
 detail_place place: $(BUILD)/detail_place.odb
 
 # Clock trees, the clk_cfg root delay, and repair after the trees
-$(STAMPS)/cts.sum: $(BUILD)/detail_place.odb $(SDC_FILES) flow/cts.tcl flow/cfg_root_delay.tcl \
-		flow/constraints.tcl flow/corners.tcl FORCE
-	$(call stamp,CTS)
+$(STAMPS)/cts.sum: $(BUILD)/detail_place.odb $(SDC_FILES) flow/cts.tcl flow/clock_roots.tcl \
+		flow/clock_trunk.tcl flow/cfg_root_delay.tcl flow/port_skew.tcl flow/scan_clock.tcl \
+		flow/constraints.tcl flow/corners.tcl flow/legalize.tcl FORCE
+	$(call stamp,CTS LEGAL)
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sum
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
@@ -167,8 +168,8 @@ cts: $(BUILD)/cts.odb
 
 # Global routing, repair on its parasitics, and antenna repair
 $(STAMPS)/global_route.sum: $(BUILD)/cts.odb $(SDC_FILES) flow/global_route.tcl \
-		flow/constraints.tcl flow/corners.tcl FORCE
-	$(call stamp,CTS PLACE ROUTE)
+		flow/constraints.tcl flow/corners.tcl flow/legalize.tcl FORCE
+	$(call stamp,CTS PLACE ROUTE LEGAL)
 
 $(BUILD)/global_route.odb: $(STAMPS)/global_route.sum
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
@@ -255,14 +256,14 @@ $(REPORTS)/timing.rpt: $(STAMPS)/timing.sum
 
 timing: $(REPORTS)/timing.rpt
 
-# Picture of the placed layout
-$(STAMPS)/image.sum: $(BUILD)/detail_place.odb flow/image.tcl flow/image.py FORCE
+# Picture of the final layout
+$(STAMPS)/image.sum: $(BUILD)/final.odb flow/image.tcl flow/image.py FORCE
 	$(call stamp,IMAGE)
 
-$(BUILD)/images/placed.png: $(STAMPS)/image.sum
+$(BUILD)/images/layout.png: $(STAMPS)/image.sum
 	$(call run,image,$(OPENROAD) flow/image.tcl && klayout -zz -r flow/image.py)
 
-image: $(BUILD)/images/placed.png
+image: $(BUILD)/images/layout.png
 
 # Constraint and supply checks at global placement
 $(STAMPS)/checks.sum: $(BUILD)/global_place.odb $(SDC_FILES) flow/checks.tcl \

@@ -55,7 +55,7 @@ foreach driver_pin $::env(CTS_TRUNKS) {
   set current $net_name
   for {set i [expr {$repeaters - 1}]} {$i >= 0} {incr i -1} {
     set repeater [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $current \
-      -location [lindex $points $i] -buffer_name trunk_$i -net_name trunk_$i]
+      -location [lindex $points $i] -buffer_name trunk_repeater_$i -net_name trunk_wire_$i]
     set current [get_full_name [get_nets -of_objects \
       [get_pins -of_objects $repeater -filter "direction == input"]]]
   }

@@ -5,6 +5,7 @@ read_db [file join $build detail_place.odb]
 source flow/corners.tcl
 set block [ord::get_db_block]
 source flow/constraints.tcl
+source flow/legalize.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RC_TCL)
@@ -14,7 +15,7 @@ set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK
 source flow/clock_roots.tcl
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize
 estimate_parasitics -placement
 
 # Fix the controllers where they are, because the tree builder otherwise moves each test
@@ -26,9 +27,11 @@ foreach inst $controller_cells {
 # Build the trees below the test multiplexers
 # The port drives only its controller ahead of the multiplexer, so no tree is built there.
 # Sinks are clustered so that every leaf buffer drives a compact group, and the macros get
-# their own tree. Non-default rules are left off, because post-tree repair stopped on them
-# (ODB-0445) in other sky130 runs of this OpenROAD. Dummy loads are left off too, because
-# with both corners read the builder finds no layout for its dummy cell (CTS-0118).
+# their own tree with one leaf for at most two clock pins, because a leaf for four macros
+# spread over 1.4 mm left their clock pins at over 0.75 ns of slew. Non-default rules are
+# left off, because post-tree repair stopped on them (ODB-0445) in other sky130 runs of this
+# OpenROAD. Dummy loads are left off too, because with both corners read the builder finds
+# no layout for its dummy cell (CTS-0118).
 clock_tree_synthesis \
   -clk_nets $::env(CTS_CLOCK_NETS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -36,13 +39,46 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
 
-# Lay the trunks and delay the clk_cfg root
+# Lay the trunks, delay the clk_cfg root and line up the port registers
 source flow/clock_trunk.tcl
 source flow/cfg_root_delay.tcl
+source flow/port_skew.tcl
+
+# Split long clock wires
+# The builder's estimate left the macro tree and the last level of the register trees
+# driving up to 0.7 pF of wire, with slews of 1.0 to 1.5 ns at the SRAM clock pins.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+
+# Line up clk_scan across the domains
+source flow/scan_clock.tcl
+
+# Buffer the controllers' own registers
+# Ahead of its gate the port drives the controller's few registers, which still get a
+# buffer of their own, so that no register hangs on a clock port directly.
+foreach port {clk_wr clk_rww} {
+  set net [get_nets $port]
+  set pins {}
+  foreach pin [get_pins -of_objects $net -filter "is_clock"] {
+    if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "cts: no registers on the $port port"
+  }
+  set instance [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [$instance getLocation] x y
+  insert_buffer -buffer_cell $::env(CTS_CONTROLLER_BUFFER) -net [get_full_name $net] -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name controller_clock
+  puts "cts: [llength $pins] controller registers on $port buffered"
+}
 
 # Read the constraints again, so that the port budgets count from the built trees
 set ::clock_tree_built 1
@@ -50,7 +86,7 @@ source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # Legalize the tree buffers
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize
 global_connect
 estimate_parasitics -placement
 
@@ -67,7 +103,7 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 
 # Legalize the repair
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -24,7 +24,8 @@ report_design_area
 # poly rules beside them.
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+source flow/legalize.tcl
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -11,7 +11,16 @@ detailed_route \
   -output_drc [file join $reports detail_route_drc.rpt] \
   -verbose 1
 
-# Check antennas on the drawn wires
+# Repair the antennas of the drawn wires, and route the changes
+# Global routing's repair judged the guides, and the drawn wires differ from them.
+check_antennas -report_file [file join $reports antenna_first.rpt]
+repair_antennas $::env(ROUTE_DIODE_CELL) -iterations $::env(ROUTE_ANTENNA_ITERATIONS)
+check_placement -verbose
+global_connect
+detailed_route \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -output_drc [file join $reports detail_route_drc.rpt] \
+  -verbose 1
 check_antennas -report_file [file join $reports antenna.rpt]
 
 write_db [file join $build detail_route.odb]

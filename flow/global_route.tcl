@@ -6,6 +6,7 @@ read_db [file join $build cts.odb]
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl
+source flow/legalize.tcl
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -30,7 +31,7 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+legalize
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file [file join $reports global_route_repair.rpt]
@@ -39,6 +40,22 @@ global_route -end_incremental -congestion_report_file [file join $reports global
 repair_antennas $::env(ROUTE_DIODE_CELL) -iterations $::env(ROUTE_ANTENNA_ITERATIONS)
 check_placement -verbose
 global_connect
+
+# Repair the slew that the antenna wires and diodes added, and route the changes again
+# A second round repairs the nets that the first one's routes moved.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+  repair_design
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+    -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+  legalize
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file [file join $reports global_route_round$round.rpt]
+}
 
 # Report
 estimate_parasitics -global_routing

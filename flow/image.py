@@ -1,15 +1,15 @@
-# Picture of the placed layout
+# Picture of the final layout
 
 import os
 
 import pya
 
 build = os.environ["BUILD_DIR"]
-definition = os.path.join(build, "images", "placed.def")
-picture = os.path.join(build, "images", "placed.png")
+definition = os.path.join(build, "images", "layout.def")
+picture = os.path.join(build, "images", "layout.png")
 width = int(os.environ.get("IMAGE_WIDTH", "1200"))
 
-# Read the placement with the cell and macro abstracts
+# Read the cells and macros of the layout with their abstracts
 print(f"image: reading {definition}")
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config

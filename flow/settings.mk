@@ -92,6 +92,9 @@ export PLACE_PORT_BUFFER := sky130_fd_sc_hd__buf_4
 export PLACE_LAYER_ADJUST := 0.45 0.35 0.10 0.10
 export PLACE_MAX_DISPLACEMENT := 200
 
+# Legalization
+export LEGAL_NOTCH_KEEPOUT := 1.38
+
 # Timing at placement
 export TIMING_ROUTE_FANOUT := 1000
 
@@ -106,9 +109,23 @@ export CTS_TRUNK_SPACING := 450
 export CTS_CLOCK_NETS := clk_wr_core clk_rww_core clk_cfg_core
 export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 100
+export CTS_MACRO_CLUSTER_SIZE := 2
+export CTS_MACRO_CLUSTER_DIAMETER := 200
 export CTS_CFG_ROOT_PIN := u_cfg_mux/u_cell/X
 export CTS_CFG_DELAY_COARSE := sky130_fd_sc_hd__clkdlybuf4s50_2
 export CTS_CFG_DELAY_FINE := sky130_fd_sc_hd__clkbuf_2
+export CTS_DELAY_COARSE_NS := 0.90
+export CTS_DELAY_FINE_NS := 0.17
+# A fine cell in a chain at a multiplexer input adds more than one at a register's pin,
+# because it drives the next cell of the chain
+export CTS_SCAN_FINE_NS := 0.30
+export CTS_SCAN_MULTIPLEXERS := u_ctrl_wr/u_mux/u_cell clk_wr u_ctrl_rww/u_mux/u_cell clk_rww \
+    u_cfg_mux/u_cell clk_cfg
+export CTS_PORT_GROUPS := clk_wr fmt_data*,fmt_valid,drv_data*,drv_valid clk_rww rb_sample*,rb_bit*,rb_valid \
+    clk_cfg s_axi_*
+export CTS_PORT_SPREAD := 0.25
+export CTS_MAX_WIRE := 300
+export CTS_CONTROLLER_BUFFER := sky130_fd_sc_hd__clkbuf_4
 export CTS_SETUP_MARGIN := 0.10
 export CTS_HOLD_MARGIN := 0.05
 export CTS_HOLD_BUFFER_PERCENT := 10

@@ -16,12 +16,18 @@ front end. `make image` writes it.
 
 ## Status
 
-The design is **not signed off**. It is placed on its designed floorplan with positive setup
-slack on every clock at the slow corner. Scan chains in the placed database, clock trees,
-routing, the GDS, the hand-off views and the whole `signoff run` have not been done yet. The
-figures below come from commit `97cb96d` (the flow and RTL of that commit, at `TRACKS` = 7),
-run 004, and the scan chains from commit `ed27607`, run 005. The bench, coverage and mutant
-figures are those of the CI run on commit `ed27607`.
+The design is **not signed off**. The whole flow now runs from RTL to a GDS: clock trees,
+global and detailed routing, fill and the stream-out complete (`make NUM_THREADS=6 gds`).
+On that run the global route ends with setup slack +0.09 ns and hold slack +0.05 ns at the
+slow corner, detailed routing ends with 0 violations, and 4 nets still break the antenna rule
+after repair. The clock trees miss their budgets: `make clock_report` on the tree database
+gives an insertion delay of 8.91 ns on clk_wr and 4.84 ns on clk_rww at ss (limit 3.5 ns) and
+a clk_wr skew of 2.58 ns (limit 0.6 ns), because buffers added on long tree wires after the
+builder stack unevenly. The whole `signoff run` has not been made on this result, so no
+sign-off verdict is recorded. Flat timing is the sign-off timing, since the block has one
+level. The figures in the table below come from commit `97cb96d`, run 004, and the scan chains
+from commit `ed27607`, run 005, apart from the routing figures above, which come from the flow
+of the commit that added this paragraph.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,14 +50,11 @@ every unit at full size; `TRACKS` from the cell count; SDC of the three modes, r
 `signoff run --early`; floorplan, power grid, scan flip-flops and placement; sixteen scan
 chains and their shift simulation; the four-state reset simulation of the RTL.
 
-Scan chains are stitched and pass the shift simulation (run 005), but they are not yet carried
-into detailed placement, because the global route then stopped.
-
-Open: the chains in the placed database; clock trees with the clk_wr trunk and the insertion
-and skew measurements; the capture pulse simulation on the netlist; routing, GDS and views;
-the whole sign-off run. Placement keeps most logic away from its macro's faces, and the worst
-clk_wr path at global route crosses the die from track 0 to the host answer (run 004). Four
-mutant survivors and the handshake loops below are listed under Verification.
+Open: the clock tree budgets (insertion, skew, port register spread); 4 antenna nets; the
+whole sign-off run and its pending list; the capture pulse simulation and the hand-off views
+on the routed netlist; the FIFO stress test of DR-29. Four mutant survivors and the handshake
+loops below are listed under Verification. The RTL freeze candidate is the RTL of commit
+`c0091d4`, which no report has called to change since.
 
 ## Tools
 
