@@ -223,11 +223,26 @@ verdict "met5 signals" [expr {$met5_signals == 0}] "$met5_signals signal shapes 
 
 # Scan flip-flops
 # Flip-flops of the clock controllers and reset synchronizers stay plain, all others are
-# scan flip-flops with their enable on the scan enable port.
+# scan flip-flops with their enable on the scan enable port or a buffer of it.
 set plain_wrong {}
 set scan_wrong {}
 set enable_wrong {}
 set enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+
+# Follow the enable through the buffers that placement repair inserted
+set enable_nets [list $enable]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} {
+      foreach output [$driver getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend enable_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set is_scan [string match *__sdf* $master]
@@ -244,7 +259,7 @@ foreach inst [$block getInsts] {
     lappend scan_wrong [$inst getName]
   } elseif {!$excluded && !$is_scan} {
     lappend plain_wrong [$inst getName]
-  } elseif {$is_scan && [[$inst findITerm $::env(SCAN_ENABLE_PIN)] getNet] ne $enable} {
+  } elseif {$is_scan && [lsearch -exact $enable_nets [[$inst findITerm $::env(SCAN_ENABLE_PIN)] getNet]] < 0} {
     lappend enable_wrong [$inst getName]
   }
 }
