@@ -45,7 +45,7 @@ endef
 
 .PHONY: all synth views floorplan pdn scan global_place detail_place place timing image \
 	cts global_route detail_route final gds handoff clock_report signoff \
-	checks check ci four_state model_check scan_stitch scan_shift capture_pulse clean FORCE
+	checks check ci four_state fifo_stress model_check scan_stitch scan_shift capture_pulse clean FORCE
 
 all: gds checks check scan_shift capture_pulse timing image handoff
 
@@ -243,6 +243,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(MAKE) capture_pulse || failed=1; \
 	$(MAKE) clock_report || failed=1; \
 	scripts/four_state_sim.sh || failed=1; \
+	scripts/fifo_stress.sh || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: at least one check failed"; exit 1; fi
 
@@ -307,11 +308,17 @@ ci:
 	$(MAKE) model_check
 	@echo "ci: four-state reset simulation"
 	scripts/four_state_sim.sh
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: measurement FIFO stress test"
+	scripts/fifo_stress.sh
+	@echo "ci: 9 passed, 0 failed"
 
 # Four-state reset simulation of the RTL
 four_state:
 	scripts/four_state_sim.sh
+
+# Measurement FIFO stress test of random resets
+fifo_stress:
+	scripts/fifo_stress.sh
 
 # Reference model against its generated cases
 model_check:

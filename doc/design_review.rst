@@ -230,8 +230,10 @@ and passes, and the status column names the run that closed it.
        acts at the same edge as a jumped pointer.
      - minor
      - The block acts in the same cycle as the synchronized flag.
-     - FIFO stress test of random resets
-     - open: no FIFO stress test in the project yet, only the bench runs
+     - FIFO stress test of random resets, bench run ``resets`` with clk_rww resets just after
+       clk_wr edges
+     - closed: the stress test passes on the RTL and fails on copies with a flag synchronizer
+       of three or four stages and with a block on a registered flag
    * - DR-30
      - A clk_rww reset while clk_wr is stopped lets one word from before the reset be taken
        when clk_wr restarts.

@@ -186,6 +186,7 @@ module wpc_tb;
   longint cfg_cycle;
   longint rww_cycle;
   longint wr_reset_change_cycle;
+  longint wr_release_cycle;
   longint rww_reset_change_cycle;
   longint lol_change_cycle;
 
@@ -231,6 +232,11 @@ module wpc_tb;
   bit capture_on;
   longint capture_cell;
   real rww_edge_time;
+  real rww_edge_before;
+
+  // Latest clk_wr edges, for resets timed against them
+  real wr_edge_time;
+  real wr_edge_before;
 
   // Host transactions
   axi_transaction write_queue[$];
@@ -369,6 +375,8 @@ module wpc_tb;
     #1;
     wr_cycle++;
     board.wr_cycle = wr_cycle;
+    wr_edge_before = wr_edge_time;
+    wr_edge_time = $realtime - 1.0;
     was_in_reset = domain_in_reset(wr_sync);
     reset_sync_edge(wr_sync, rst_wr_n, wr_cleared);
     wr_cleared = 0;
@@ -380,6 +388,7 @@ module wpc_tb;
       wr_reset_change_cycle = wr_cycle;
     // A sweep starts in the first cycle after a clk_wr reset ends, and the FIFOs flush
     if (was_in_reset && !in_reset) begin
+      wr_release_cycle = wr_cycle;
       board.sweep_begin(wr_cycle);
       board.flush_end_cycle = rww_cycle + FLUSH_BOUND;
     end
@@ -597,6 +606,7 @@ module wpc_tb;
       while (readback_after_reset.size() > 0)
         readback_script.push_back(readback_after_reset.pop_front());
     end
+    rww_edge_before = rww_edge_time;
     rww_edge_time = $realtime - 1.0;
     if (!capture_on) begin
       next_readback(valid, levels, samples);
@@ -1666,6 +1676,57 @@ module wpc_tb;
     wait_wr_running();
   endtask
 
+  // rst_rww_n timed so that the FIFO write sides raise their flush flags just after a clk_wr edge
+  // This is the alignment at which the read side takes the flag at its very next edge, so a
+  // pointer that jumped to zero could only be seen with the flag if its synchronizer were short.
+  // The clk_wr edge after the flag opens a frame phase of the caller's choice.
+  task automatic rww_reset_after_wr_edge(int frame_phase);
+    real wr_period_seen;
+    real rww_period_seen;
+    real flag_edge;
+    real lead;
+    real margin;
+    real rww_miss;
+    real wr_miss;
+    longint edges_before;
+    bit found;
+    margin = 0.015;
+    found = 0;
+    flag_edge = 0.0;
+
+    // Take the periods from the edges, because each half period is rounded to the picosecond
+    wr_period_seen = wr_edge_time - wr_edge_before;
+    rww_period_seen = rww_edge_time - rww_edge_before;
+
+    // Find the clk_rww edge
+    for (int k = 3; k < 4000 && !found; k++) begin
+      flag_edge = rww_edge_time + k * rww_period_seen;
+      edges_before = longint'($floor((flag_edge - wr_edge_time) / wr_period_seen));
+      lead = flag_edge - (wr_edge_time + edges_before * wr_period_seen);
+      found = lead > margin && lead < wr_period_seen - rww_period_seen - margin
+              && (wr_cycle + edges_before + 1 - wr_release_cycle) % 4 == frame_phase;
+    end
+    if (!found) begin
+      board.fail("bench: no clk_rww edge found just after a clk_wr edge");
+      return;
+    end
+
+    // The domain reset acts at the first edge after the port falls, the flag rises at the second
+    #(flag_edge - 1.5 * rww_period_seen - $realtime);
+    rst_rww_n = 0;
+    #(1.5 * rww_period_seen + 1.5);
+
+    // Check that the flag edge came where it was aimed, or the case was not tested
+    rww_miss = rww_edge_time - flag_edge;
+    wr_miss = wr_edge_time - (flag_edge - lead);
+    if (rww_miss > 0.002 || rww_miss < -0.002 || wr_miss > 0.002 || wr_miss < -0.002)
+      board.fail($sformatf("bench: clk_rww edge at %0.3f ns and clk_wr edge at %0.3f ns, aimed at %0.3f and %0.3f ns",
+                           rww_edge_time, wr_edge_time, flag_edge, flag_edge - lead));
+    #(1.5 * rww_period_seen - 1.5);
+    rst_rww_n = 1;
+    wr_wait(1);
+  endtask
+
   // Each domain reset alone, in mid-traffic, with an access right after it
   task automatic run_resets();
     axi_transaction transaction;
@@ -1858,6 +1919,25 @@ module wpc_tb;
     readback_noise = 12;
     readback_offset = 0;
     measure_and_check(400);
+
+    // Reset clk_rww alone just after clk_wr edges, with the FIFOs drained
+    $display("bench: rst_rww_n just after clk_wr edges, FIFOs drained");
+    for (int frame_phase = 0; frame_phase < 4; frame_phase++) begin
+      set_fate(FATE_ACCEPT);
+      readback_isolated(6);
+      rww_wait(40);
+      readback_quiet(80);
+      set_fate(FATE_FORBID);
+      rww_reset_after_wr_edge(frame_phase);
+      rww_wait(CONFIG_SETTLE + 20);
+    end
+
+    // Read every accumulator that took a measurement, so that a word taken twice shows
+    for (int t = 0; t < board.tracks; t++)
+      for (int p = 0; p < ENTRIES; p++)
+        if (board.measured[t][p] > 0)
+          board.touched[t][p] = 1;
+    check_touched();
     $display("bench: reading back every written word");
     check_written();
   endtask
@@ -2893,6 +2973,10 @@ module wpc_tb;
     capture_on = 0;
     capture_cell = 0;
     rww_edge_time = 0.0;
+    rww_edge_before = 0.0;
+    wr_edge_time = 0.0;
+    wr_edge_before = 0.0;
+    wr_release_cycle = 0;
     wr_cycle = 0;
     cfg_cycle = 0;
     rww_cycle = 0;

@@ -41,7 +41,7 @@ of the commit that added this paragraph.
 | Utilization | 45% of the core less the notch | 44.6% after placement repair, before the tree | run 004 |
 | Global route overflow | none | 0 | run 004 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` on the tests of commit "Add the measurement FIFO stress test" |
 | Scan chains | 16, balanced, each within one domain | 16; 7 x 279 clk_wr, 7 x 315 clk_rww, 256 and 257 clk_cfg | run 005 |
 | Hold, insertion delay, skew, IR drop, DRC, LVS, antennas | see the specification | not run yet | |
 
@@ -52,7 +52,7 @@ chains and their shift simulation; the four-state reset simulation of the RTL.
 
 Open: the clock tree budgets (insertion, skew, port register spread); 4 antenna nets; the
 whole sign-off run and its pending list; the capture pulse simulation and the hand-off views
-on the routed netlist; the FIFO stress test of DR-29. Four mutant survivors and the handshake
+on the routed netlist; the clock budgets' run record. Three mutant survivors and the handshake
 loops below are listed under Verification. The RTL freeze candidate is the RTL of commit
 `c0091d4`, which no report has called to change since.
 
@@ -74,6 +74,7 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 | `make check` | floorplan and scan targets on the placed design |
 | `make scan_shift` | stitches the chains and shifts a pattern through every one |
 | `make four_state` | four-state reset simulation of the RTL in Icarus |
+| `make fifo_stress` | measurement FIFO stress test of random resets, about 10 s |
 | `make model_check` | the reference model against cases that a second rendering of the rules generates |
 | `signoff run signoff/wpc.toml --only lock,design,bench` | the testbench alone, about 25 s |
 
@@ -100,16 +101,22 @@ The testbench was written from the specification, apart from the RTL, and checks
 word, measurement, accumulator and register against the reference model in twelve runs. It
 passes on the RTL from 301 random start states, and passed on the synthesized netlist at eight
 tracks from 102 random start states; the netlist at seven tracks has not been simulated yet.
-Mutant survivors of the last draw, each without a test yet:
+Mutant survivors of the last draw:
 
-- `wpc_sync`: a synchronizer one stage short only makes a crossing faster, and no latency at the
-  ports is fixed by the specification.
 - `wpc_clock_mux` of clk_rww with its select stuck at 0: visible only with `scan_en` at 1, which
-  no bench run can use, since the netlist's chains then scramble the state.
-- `wpc_host` line 193, the write-address state when the write handshake is not taken: AXI keeps
-  valid high until ready, so the bench never reaches that arm.
+  no bench run can use, since clk_scan has no period in the bench's clock list. The scan shift
+  simulation of the stitched netlist exercises the select.
+- `wpc_host` line 193, the write-address state when the write handshake is not taken: the
+  mutant only changes `write_response` in a state where that register is always 0, and the
+  equivalence prover stopped at its conflict limit before proving it.
 - `wpc_meas_fifo` line 92, the flush flag clearing while the write side is still restarting:
-  no bench run yet makes the read side acknowledge within the write side's reset.
+  at the ports it only lengthens the flush after a clk_rww reset, within the 32-cycle bound.
+  The FIFO stress test (`make fifo_stress`) catches it, but sign-off's bench sees only ports.
+
+The FIFO stress test drives one measurement FIFO through 2002 random resets at seven clock
+ratios and checks every delivered word and flush. It passes on the RTL and fails on copies with
+a flag synchronizer of three or four stages and with a block on a registered copy of the flag
+(DR-29).
 
 Faults planted in copies of the design that the bench did not catch:
 
