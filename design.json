@@ -40,7 +40,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -83,7 +83,7 @@
       "+test=collide +seed=8",
       "+test=setcount +seed=9",
       "+test=registers +seed=10",
-      "+test=resets +seed=11",
+      "+test=resets_shift +seed=11",
       "+test=capture +seed=12"
     ]
   },

@@ -120,6 +120,7 @@ module wpc_tb;
   real phase_rww;
   real watchdog_us;
   bit clocks_on;
+  bit wr_run;
   bit rww_run;
   bit started = 1'b0;
 
@@ -266,6 +267,7 @@ module wpc_tb;
   string grant_log;
   bit hammer_on;
   bit hammer_running;
+  bit hold_read_response;
 
   // Settings from the plusargs
   task automatic read_settings();
@@ -801,7 +803,10 @@ module wpc_tb;
     s_axi_arvalid = read_in_address;
     s_axi_araddr = read_in_address ? read_active.address : 16'($urandom());
     s_axi_bready = random_ready ? 1'($urandom()) : 1'b1;
-    s_axi_rready = random_ready ? 1'($urandom()) : 1'b1;
+    if (hold_read_response)
+      s_axi_rready = 1'b0;
+    else
+      s_axi_rready = random_ready ? 1'($urandom()) : 1'b1;
   endfunction
 
   // The master is reset with its clk_cfg domain: transactions in flight are dropped
@@ -2483,6 +2488,134 @@ module wpc_tb;
     $display("FIGURE capture_triggers %0d", triggers);
   endtask
 
+  localparam real SCAN_PERIOD = 40.0;
+  localparam int SHIFT_PULSES = 8;
+
+  // Reset synchronizers in shift, where every domain runs on clk_scan
+  always @(posedge clk_scan) begin
+    #1;
+    if (scan_mode && scan_en) begin
+      reset_sync_edge(wr_sync, rst_wr_n, wr_cleared);
+      reset_sync_edge(cfg_sync, rst_cfg_n, cfg_cleared);
+      reset_sync_edge(rww_sync, rst_rww_n, rww_cleared);
+      wr_cleared = 0;
+      cfg_cleared = 0;
+      rww_cleared = 0;
+    end
+  end
+
+  task automatic scan_pulses(int count);
+    repeat (count) begin
+      #(SCAN_PERIOD / 2.0);
+      clk_scan = 1;
+      #(SCAN_PERIOD / 2.0);
+      clk_scan = 0;
+    end
+  endtask
+
+  // Stop clk_wr and clk_cfg after a clk_cfg falling edge, and clk_rww, all three low
+  task automatic stop_clocks();
+    rww_run = 0;
+    @(negedge clk_cfg);
+    wr_run = 0;
+    #(2.0 * period_wr);
+  endtask
+
+  // Domain resets carried by clk_scan in shift
+  // With the functional clocks stopped, only clk_scan can move a reset through a domain's
+  // synchronizer, and each domain must show that reset at its ports before its own clock runs
+  // again. In a netlist the scan chains overwrite the registers in shift and may drive the
+  // macros, so nothing else is judged across the shift.
+  task automatic run_shift();
+    axi_transaction pending;
+    logic [31:0] status;
+    longint at_cycle;
+    start_block();
+    format_mode = FMT_ZEROS;
+    wr_wait(2 * LATENCY);
+
+    // Leave a read response waiting
+    hold_read_response = 1;
+    pending = post_read(16'(ADDR_ID));
+    while (!transaction_answered(pending))
+      wr_wait(1);
+    if (s_axi_rvalid !== 1'b1)
+      board.fail("bench: no read response waiting before the shift");
+
+    // Stop the clocks and shift with every reset asserted at its port
+    $display("bench: clk_wr, clk_cfg and clk_rww stopped, %0d clk_scan pulses in shift with every reset asserted",
+             SHIFT_PULSES);
+    board.drive_check_on = 0;
+    stop_clocks();
+    scan_mode = 1;
+    scan_en = 1;
+    axi_abort();
+    hold_read_response = 0;
+    rst_wr_n = 0;
+    rst_cfg_n = 0;
+    rst_rww_n = 0;
+    #(SCAN_PERIOD);
+    scan_pulses(SHIFT_PULSES);
+
+    // Return to functional mode and release the ports, clocks still stopped
+    #(SCAN_PERIOD / 2.0);
+    scan_en = 0;
+    scan_mode = 0;
+    #(SCAN_PERIOD / 2.0);
+    rst_wr_n = 1;
+    rst_cfg_n = 1;
+    rst_rww_n = 1;
+    #(SCAN_PERIOD / 2.0);
+
+    // Mark every domain as reset and every table word as unknown
+    board.wr_reset_started();
+    wr_reset_change_cycle = wr_cycle;
+    rww_reset_change_cycle = wr_cycle;
+    for (int t = 0; t < MAX; t++)
+      board.table_of[t] = new();
+    foreach (board.written_word[t, w])
+      board.written_word[t][w] = 0;
+
+    // Check that the waiting read response stays masked
+    if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      board.fail($sformatf("AXI ready and valid %b after the shift, expected 0 from the clk_cfg reset taken on clk_scan",
+                           {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}));
+
+    // Check that the clk_wr reset clears drv_valid at the first edge
+    wr_run = 1;
+    wr_wait(1);
+    if (drv_valid !== 1'b0)
+      board.fail($sformatf("drv_valid %b at the first clk_wr edge after the shift, expected 0 from the clk_wr reset taken on clk_scan",
+                           drv_valid));
+
+    // Check that clk_rww stays in reset until its clock runs
+    wr_wait(20);
+    status_read(status, at_cycle);
+    $display("bench: STATUS %h with clk_rww stopped", status);
+    if (status[3] !== 1'b1)
+      board.fail($sformatf("STATUS.rww_reset %b after the shift with clk_rww stopped, expected 1 from the clk_rww reset taken on clk_scan",
+                           status[3]));
+    restart_rww();
+    wr_wait(40);
+    status_read(status, at_cycle);
+    $display("bench: STATUS %h with clk_rww running", status);
+    if (status[3] !== 1'b0)
+      board.fail($sformatf("STATUS.rww_reset %b with clk_rww running again", status[3]));
+    wr_wait(LATENCY + 16);
+    board.drive_check_on = 1;
+
+    // Write the tables again and run traffic with adaptation
+    $display("bench: tables written again, traffic after the shift");
+    if (board.sweeping)
+      wait_sweep_done();
+    write_rll_entries(60, 60);
+    program_ctrl(1, 7, 0);
+    format_mode = FMT_RLL;
+    wr_wait(CONFIG_SETTLE + 10);
+    measure_and_check(300);
+    check_written();
+  endtask
+
   // Host collisions on one word, and the order of host requests
   task automatic run_collide();
     axi_transaction writes[$];
@@ -2996,6 +3129,7 @@ module wpc_tb;
     cfg_release_cycle = 0;
     hammer_on = 0;
     hammer_running = 0;
+    hold_read_response = 0;
     readback_mode = RB_IDLE;
     readback_spacing = 8;
     readback_gap_min = 3;
@@ -3057,13 +3191,14 @@ module wpc_tb;
     clk_cfg = 0;
     clk_rww = 0;
     clocks_on = 1;
+    wr_run = 1;
     rww_run = 1;
     $display("bench: test %s, seed %0d, clk_wr %0.3f ns, clk_rww %0.3f ns at phase %0.3f ns",
              test_name, seed, period_wr, period_rww, phase_rww);
 
     started = 1;
     if (!(test_name inside {"workload", "latency", "saturation", "adapt", "resets", "rww_stop", "lock", "collide",
-                            "setcount", "registers", "capture"})) begin
+                            "setcount", "registers", "capture", "shift", "resets_shift"})) begin
       board.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3158,13 +3293,33 @@ module wpc_tb;
     end
   end
 
+  initial begin
+    wait (started);
+    if (test_name == "shift") begin
+      run_shift();
+      finish_run();
+    end
+  end
+
+  // The shift session follows a second draw of the reset run, because the bench holds twelve runs
+  initial begin
+    wait (started);
+    if (test_name == "resets_shift") begin
+      run_resets();
+      run_shift();
+      finish_run();
+    end
+  end
+
   // Clocks: clk_cfg rises with every other clk_wr rising edge
   initial begin
     wait (started);
     while (clocks_on) begin
       #(period_wr / 2.0);
-      clk_wr = 1;
-      clk_cfg = !clk_cfg;
+      if (wr_run) begin
+        clk_wr = 1;
+        clk_cfg = !clk_cfg;
+      end
       #(period_wr / 2.0);
       clk_wr = 0;
     end
