@@ -44,7 +44,7 @@ define run
 endef
 
 .PHONY: all synth views floorplan pdn scan global_place detail_place place timing image \
-	cts global_route detail_route final gds handoff clock_report signoff \
+	cts global_route detail_route final gds handoff clock_report outline signoff \
 	checks check ci four_state fifo_stress model_check scan_stitch scan_shift capture_pulse clean FORCE
 
 all: gds checks check scan_shift capture_pulse timing image handoff
@@ -157,7 +157,7 @@ detail_place place: $(BUILD)/detail_place.odb
 
 # Clock trees, the clk_cfg root delay, and repair after the trees
 $(STAMPS)/cts.sum: $(BUILD)/detail_place.odb $(SDC_FILES) flow/cts.tcl flow/clock_roots.tcl \
-		flow/clock_trunk.tcl flow/cfg_root_delay.tcl flow/port_skew.tcl flow/scan_clock.tcl \
+		flow/clock_trunk.tcl flow/clock_balance.tcl flow/cfg_root_delay.tcl flow/port_skew.tcl flow/scan_clock.tcl \
 		flow/constraints.tcl flow/corners.tcl flow/legalize.tcl FORCE
 	$(call stamp,CTS LEGAL)
 
@@ -234,6 +234,12 @@ $(REPORTS)/clock_report.txt: $(CLOCK_ODB) scripts/clock_report.tcl $(SDC_FILES)
 
 clock_report: $(REPORTS)/clock_report.txt
 
+# Routed area and the outline that the utilization gives
+$(REPORTS)/outline.txt: $(BUILD)/final.odb scripts/outline.tcl flow/settings.mk
+	$(call run,outline,$(OPENROAD) scripts/outline.tcl)
+
+outline: $(REPORTS)/outline.txt
+
 # Whole sign-off of the routed design, and the project's own scripts
 # Every script runs even when one before it fails, and the target fails if any did.
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
@@ -242,6 +248,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(MAKE) scan_shift || failed=1; \
 	$(MAKE) capture_pulse || failed=1; \
 	$(MAKE) clock_report || failed=1; \
+	$(MAKE) outline || failed=1; \
 	scripts/four_state_sim.sh || failed=1; \
 	scripts/fifo_stress.sh || failed=1; \
 	$(MAKE) handoff || failed=1; \

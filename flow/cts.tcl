@@ -32,10 +32,16 @@ foreach inst $controller_cells {
 # left off, because post-tree repair stopped on them (ODB-0445) in other sky130 runs of this
 # OpenROAD. Dummy loads are left off too, because with both corners read the builder finds
 # no layout for its dummy cell (CTS-0118).
+# The builder buffers its own branches at a fixed spacing and at branch points, so that
+# every path from the root passes the same number of buffers over the same wire length.
+# Without that it left branches of up to 1.1 mm unbuffered, and the wire repair below then
+# put up to seven buffers on some branches and none on others (2.6 ns of clk_wr skew).
 clock_tree_synthesis \
   -clk_nets $::env(CTS_CLOCK_NETS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -branching_point_buffers_distance $::env(CTS_BRANCH_DISTANCE) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -45,18 +51,29 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
-# Lay the trunks, delay the clk_cfg root and line up the port registers
+# Lay the trunks
 source flow/clock_trunk.tcl
-source flow/cfg_root_delay.tcl
-source flow/port_skew.tcl
 
 # Split long clock wires
 # The builder's estimate left the macro tree and the last level of the register trees
-# driving up to 0.7 pF of wire, with slews of 1.0 to 1.5 ns at the SRAM clock pins.
+# driving up to 0.7 pF of wire, with slews of 1.0 to 1.5 ns at the SRAM clock pins. The
+# split comes ahead of the delay steps below, because they measure arrivals, and a long
+# wire's slew made those arrivals up to 4 ns late.
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+
+# Hold the scan controls while the steps below measure clock arrivals
+# With scan_en free, the timer carries its data arrival through each clock gate's test
+# enable to every register's clock pin, up to 4.5 ns later than the clock itself.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Balance the leaves, delay the clk_cfg root and line up the port registers
+source flow/clock_balance.tcl
+source flow/cfg_root_delay.tcl
+source flow/port_skew.tcl
 
 # Line up clk_scan across the domains
 source flow/scan_clock.tcl
+unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Buffer the controllers' own registers
 # Ahead of its gate the port drives the controller's few registers, which still get a

@@ -103,7 +103,7 @@ export CTS_FAST_CORNER := ff_n40C_1v95
 export CTS_ROOT_GROUPS := u_ctrl_wr clk_wr u_ctrl_rww clk_rww u_cfg_mux clk_cfg
 export CTS_ROOT_INSET := 12
 export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
-export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_TRUNKS := u_ctrl_wr/u_mux/u_cell/X u_ctrl_rww/u_mux/u_cell/X u_cfg_mux/u_cell/X
 export CTS_TRUNK_SPACING := 450
 export CTS_CLOCK_NETS := clk_wr_core clk_rww_core clk_cfg_core
@@ -111,6 +111,10 @@ export CTS_CLUSTER_SIZE := 30
 export CTS_CLUSTER_DIAMETER := 100
 export CTS_MACRO_CLUSTER_SIZE := 2
 export CTS_MACRO_CLUSTER_DIAMETER := 200
+# Leaf buffers of each clock are delayed to within this window of the latest, in ns
+export CTS_BALANCE_CLOCKS := clk_wr clk_rww clk_cfg
+export CTS_BALANCE_WINDOW := 0.25
+export CTS_BALANCE_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_8
 export CTS_CFG_ROOT_PIN := u_cfg_mux/u_cell/X
 export CTS_CFG_DELAY_COARSE := sky130_fd_sc_hd__clkdlybuf4s50_2
 export CTS_CFG_DELAY_FINE := sky130_fd_sc_hd__clkbuf_2
@@ -124,7 +128,12 @@ export CTS_SCAN_MULTIPLEXERS := u_ctrl_wr/u_mux/u_cell clk_wr u_ctrl_rww/u_mux/u
 export CTS_PORT_GROUPS := clk_wr fmt_data*,fmt_valid,drv_data*,drv_valid clk_rww rb_sample*,rb_bit*,rb_valid \
     clk_cfg s_axi_*
 export CTS_PORT_SPREAD := 0.25
-export CTS_MAX_WIRE := 300
+export CTS_MAX_WIRE := 1000
+# Spacing of the builder's own buffers along its branches, and the branch length above
+# which a branch end gets one, in um. A clkbuf_16 drives a millimetre of met3 with a slew
+# of about 0.3 ns at ss, and every stage costs about 0.4 ns, so stages are kept long.
+export CTS_BUFFER_DISTANCE := 1000
+export CTS_BRANCH_DISTANCE := 500
 export CTS_CONTROLLER_BUFFER := sky130_fd_sc_hd__clkbuf_4
 export CTS_SETUP_MARGIN := 0.10
 export CTS_HOLD_MARGIN := 0.05
@@ -133,5 +142,8 @@ export CTS_HOLD_BUFFER_PERCENT := 10
 # Routing
 export ROUTE_DIODE_CELL := sky130_fd_sc_hd__diode_2
 export ROUTE_ANTENNA_ITERATIONS := 5
+# Rounds of antenna repair after detailed routing, and the margin on the ratio in percent
+export ROUTE_ANTENNA_ROUNDS := 3
+export ROUTE_ANTENNA_MARGIN := 10
 export ROUTE_END_ITERATION := 64
 export ROUTE_FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

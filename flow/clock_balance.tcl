@@ -1,0 +1,127 @@
+# Balance of the leaf buffers
+
+# The builder's tree reaches the leaf buffers near its root well ahead of those behind long
+# branches, by up to 1.1 ns on clk_wr at the slow corner. Delay cells ahead of each early
+# leaf buffer bring its sinks to within a window below the latest leaf of the domain, so the
+# skew shrinks and the insertion delay does not grow.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Group each clock's sinks by the buffer that drives them
+proc leaf_groups {clock} {
+  set groups [dict create]
+  set loads [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match u_ctrl_* [get_full_name $pin]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    dict set ::cells_by_name $name $cell
+    dict lappend groups $name $pin
+    dict set loads $name [llength [get_pins -of_objects $net -filter "direction == input"]]
+  }
+
+  # Keep only buffers that drive sinks alone
+  # A buffer higher in the tree that also drives a few sinks would delay every leaf below it.
+  set leaves [dict create]
+  dict for {name pins} $groups {
+    if {[llength $pins] == [dict get $loads $name]} {
+      dict set leaves $name $pins
+    } else {
+      lappend ::mixed_drivers $name $pins
+    }
+  }
+  puts [format "clock_balance: %s, %d of %d sink drivers are leaves" $clock \
+    [dict size $leaves] [dict size $groups]]
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Add delay cells in passes, coarse ones first and fine ones after re-timing
+set cells_by_name [dict create]
+set window $::env(CTS_BALANCE_WINDOW)
+set added 0
+foreach clock $::env(CTS_BALANCE_CLOCKS) {
+
+  # Give the sinks of buffers higher in the tree a leaf buffer of their own
+  set mixed_drivers {}
+  leaf_groups $clock
+  foreach {name pins} $mixed_drivers {
+    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    lassign [[sta::sta_to_db_inst [dict get $cells_by_name $name]] getLocation] x y
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_LEAF_BUFFER) -net $net -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name leaf_split
+    incr added
+  }
+  if {[llength $mixed_drivers] > 0} {
+    puts "clock_balance: $clock, [expr {[llength $mixed_drivers] / 2}] sink groups split off"
+    estimate_parasitics -placement
+  }
+  set groups [leaf_groups $clock]
+  if {[dict size $groups] == 0} {
+    error "clock_balance: no leaf buffers on $clock"
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set means [dict create]
+    dict for {leaf pins} $groups {
+      dict set means $leaf [mean_arrival $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    set target [expr {$latest - $window}]
+    set delayed 0
+    dict for {leaf mean} $means {
+      set gap [expr {$target - $mean}]
+      # The first coarse cell adds about 0.4 ns more than the next, because it drives the
+      # leaf buffer's larger input, so it is taken only where the gap holds that much.
+      if {$pass == 0} {
+        set coarse [expr {max(0, int(($gap - 0.4) / $::env(CTS_DELAY_COARSE_NS)))}]
+        set gap [expr {$gap - $coarse * $::env(CTS_DELAY_COARSE_NS)}]
+      } else {
+        set coarse 0
+      }
+      set fine [expr {max(0, round($gap / $::env(CTS_DELAY_FINE_NS)))}]
+      set cells [concat [lrepeat $coarse $::env(CTS_CFG_DELAY_COARSE)] \
+        [lrepeat $fine $::env(CTS_CFG_DELAY_FINE)]]
+      if {[llength $cells] == 0} {
+        continue
+      }
+      incr delayed
+
+      # Chain the cells ahead of the leaf buffer's input, beside it
+      set cell [dict get $cells_by_name $leaf]
+      set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      foreach master $cells {
+        set net [get_full_name [get_nets -of_objects $input]]
+        insert_buffer -buffer_cell $master -net $net -load_pins $input \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name leaf_delay
+        incr added
+      }
+    }
+    puts [format "clock_balance: %s pass %d, %d leaves from %.3f to %.3f ns, %d delayed" \
+      $clock $pass [dict size $groups] $earliest $latest $delayed]
+    if {$delayed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+puts "clock_balance: $added delay cells ahead of leaf buffers"
