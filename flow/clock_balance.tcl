@@ -10,11 +10,17 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Group each clock's sinks by the buffer that drives them
+# The SRAMs are left as the builder clocks them, which is earlier than the flip-flops. Their
+# read data leaves on the falling edge and has half a cycle to its registers, while their
+# inputs have a whole cycle, so an early SRAM clock helps the binding paths.
 proc leaf_groups {clock} {
   set groups [dict create]
   set loads [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {[string match u_ctrl_* [get_full_name $pin]]} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
     set net [get_nets -of_objects $pin]
