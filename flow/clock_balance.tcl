@@ -64,12 +64,18 @@ set window $::env(CTS_BALANCE_WINDOW)
 set added 0
 foreach clock $::env(CTS_BALANCE_CLOCKS) {
 
-  # Give the sinks of buffers higher in the tree a leaf buffer of their own
+  # Give the sinks of buffers higher in the tree a leaf buffer of their own, in their middle
   set mixed_drivers {}
   leaf_groups $clock
   foreach {name pins} $mixed_drivers {
     set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-    lassign [[sta::sta_to_db_inst [dict get $cells_by_name $name]] getLocation] x y
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      set x [expr {$x + double($pin_x) / [llength $pins]}]
+      set y [expr {$y + double($pin_y) / [llength $pins]}]
+    }
     insert_buffer -buffer_cell $::env(CTS_BALANCE_LEAF_BUFFER) -net $net -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name leaf_split

@@ -25,7 +25,7 @@ report_worst_slack -min
 
 # Repair on the routed parasitics, and route the changes again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
@@ -42,12 +42,13 @@ check_placement -verbose
 global_connect
 
 # Repair the slew that the antenna wires and diodes added, and route the changes again
-# A second round repairs the nets that the first one's routes moved.
-foreach round {1 2} {
+# Later rounds repair the nets that the earlier ones' routes and legalization moved. Clock
+# wires are not split here, because buffers added to a balanced tree at this stage put a
+# clk_rww port register 0.57 ns off its clock's mean.
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
-  repair_design
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
     -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
@@ -69,6 +70,28 @@ report_checks -path_delay max -group_path_count 3 -digits 3 \
 report_checks -path_delay min -group_path_count 3 -digits 3 \
   >> [file join $reports timing_global_route.rpt]
 report_design_area
+
+# Repair hold in shift
+# In shift every domain runs on clk_scan, so the paths between domains, which the functional
+# constraints leave to their synchronizers, become paths of one clock and need hold. The
+# shift constraints hold scan_mode and scan_en at 1, so only clk_scan reaches the registers
+# while they are read on top of the functional ones. Nothing after this step times the design
+# in this session.
+estimate_parasitics -global_routing
+global_route -start_incremental
+read_sdc constraints/wpc_shift.sdc
+set_propagated_clock [all_clocks]
+puts "global_route: shift hold before repair"
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+legalize
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file [file join $reports global_route_shift.rpt]
+estimate_parasitics -global_routing
+puts "global_route: shift hold after repair"
+report_worst_slack -min
 
 write_db [file join $build global_route.odb]
 puts "global_route: wrote [file join $build global_route.odb]"

@@ -21,7 +21,7 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK"
 config.produce_obstructions = True
-config.produce_routing = False
+config.produce_routing = True
 config.produce_special_routing = False
 config.produce_pins = True
 config.produce_lef_pins = False
@@ -42,9 +42,13 @@ top.shapes(die).insert(top.shapes(outline))
 top.shapes(outline).clear()
 top.flatten(True)
 
-# Colour the layers: cells, macros, the notch, the die edge and the pins
+# Colour the layers: cells, macros, the notch, the die edge, the pins and the clock wires
 styles = [
     ("OUTLINE", 0x6fa8dc, 0x6fa8dc, 0, 0),
+    ("met1", 0x202080, 0x202080, 1, 0),
+    ("met2", 0x202080, 0x202080, 1, 0),
+    ("met3", 0x008000, 0x008000, 1, 0),
+    ("met4", 0xc000c0, 0xc000c0, 1, 0),
     ("met2.OBS", 0xb0b0b0, 0x404040, 1, 0),
     ("PLACEMENT_BLK", 0xf0c080, 0xc07020, 1, 5),
     ("DIE", 0xffffff, 0x000000, 2, 1),

@@ -140,6 +140,11 @@ export CTS_HOLD_MARGIN := 0.05
 export CTS_HOLD_BUFFER_PERCENT := 10
 
 # Routing
+# Repair at global route aims below the limits, because the extracted slew and load came out
+# above the estimate's on 494 pins at ss, mostly nets that carry antenna diodes
+export ROUTE_SLEW_MARGIN := 20
+export ROUTE_CAP_MARGIN := 20
+export ROUTE_REPAIR_ROUNDS := 3
 export ROUTE_DIODE_CELL := sky130_fd_sc_hd__diode_2
 export ROUTE_ANTENNA_ITERATIONS := 5
 # Rounds of antenna repair after detailed routing, and the margin on the ratio in percent

@@ -43,6 +43,12 @@ name = [
 ]
 reason = "The macro's Liberty limits its address and mask pins to a 0.04 ns transition, which no cell of the kit drives. The flow repairs against a copy of the view without that limit, and the SDC holds these pins to its design-wide 0.75 ns."
 
+# Host address bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "Addresses are byte addresses of 32-bit registers, so the two low bits select nothing and are ignored."
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -70,6 +76,7 @@ from = [
   "g_track*.u_fifo/write_ack",
   "g_track*.u_fifo/read_ack",
 ]
+stages = 2
 reason = "FIFO flush flags and their acknowledges, each taken by a two-flop synchronizer"
 
 [[crossing]]
@@ -83,10 +90,12 @@ scheme = "synchroniser"
 from = [
   "u_cfg_to_rww/request",
   "u_cfg_to_rww/acknowledge",
+  "u_cfg_to_rww/stale",
   "u_status/request",
   "u_status/acknowledge",
 ]
-reason = "four-phase handshake requests and acknowledges, each taken by a two-flop synchronizer"
+stages = 2
+reason = "Four-phase handshake requests and acknowledges, and the flag by which clk_rww asks for gain and clamp again after its reset, each taken by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
