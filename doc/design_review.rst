@@ -71,8 +71,8 @@ and passes, and the status column names the run that closed it.
      - In scan mode the domain reset comes from its port through a multiplexer, and no stage
        of a reset synchronizer is on a chain.
      - scan shift simulation through every chain, capture pulse simulation
-     - open: the shift simulation passes (run 005); the capture pulse simulation of the
-       netlist is not written yet
+     - closed: the shift simulation passes (run 005), and the capture pulse simulation of
+       the final netlist passes over 200 trigger phases (run 006)
    * - DR-8
      - At 7 or 9 tracks the rule of two rows had no answer, and at 10 five macros did not fit
        beside the notch.
@@ -88,7 +88,7 @@ and passes, and the status column names the run that closed it.
      - serious
      - Macros keep the R0 family of orientations.
      - unconnected-supply check at global placement, sign-off macros and grid checks
-     - open: supplies pass the placement checks; sign-off macros and grid not run yet
+     - closed: sign-off macros and grid pass on the routed layout (run 006)
    * - DR-10
      - Four turned macros with channels needed 2166 um where 2100 um lay beside the notch.
      - serious
@@ -101,7 +101,8 @@ and passes, and the status column names the run that closed it.
      - serious
      - Budget of 3.15 ns, 3.31 ns with derate, with a scripted trunk and clkbuf_16 repeaters.
      - insertion-delay script at the first clock tree
-     - open
+     - open: ``make clock_report`` reads 6.37 ns on clk_wr and 4.07 ns on clk_rww at ss
+       (run 006), because each clkbuf_16 stage takes about 0.4 ns there
    * - DR-12
      - A set count of 2^8 never matched the count, and a lowered k made one step of many means.
      - minor
@@ -138,7 +139,8 @@ and passes, and the status column names the run that closed it.
      - minor
      - Port registers of each clock within 0.45 ns of each other at every corner.
      - skew script and the sign-off clocks check
-     - open
+     - closed: the spread is at most 0.28 ns at every corner, and sign-off clocks passes
+       (run 006)
    * - DR-18
      - Controller registers could sit on a chain.
      - minor
@@ -182,7 +184,8 @@ and passes, and the status column names the run that closed it.
      - serious
      - The macro controls reset from the synchronously asserted domain reset.
      - bench run ``resets``, and the timing of every path into the macro pins
-     - open: bench passes; timing into the macro pins judged only at placement
+     - closed: the bench passes, and sign-off slack meets setup and hold into every macro
+       pin in func at all three corners (run 006), on the SRAM's typical-only model
    * - DR-24
      - The effect of ``fmt_data`` with ``fmt_valid`` low was undefined, so a gap with data at
        1 toggled the level in one reading and not in another.

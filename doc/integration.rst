@@ -53,8 +53,9 @@ Clocks
      - Requirement on the chip
    * - clk_wr
      - 82.5 MHz
-     - from the write synthesizer; the block's insertion delay through its controller is at
-       most 3.5 ns at the slow corner, matched to the neighbouring blocks
+     - from the write synthesizer; the specification allows the block 3.5 ns of insertion
+       delay through its controller at the slow corner, and the routed block has 6.36 ns
+       (table below), which the chip's tree must match across the neighbouring blocks
    * - clk_cfg
      - 41.25 MHz
      - clk_wr / 2 from the same source, with every rising edge on a clk_wr rising edge; the
@@ -68,6 +69,33 @@ Clocks
 
 The phase relation of clk_cfg and clk_wr is a requirement, not an option: the block times the
 paths between them as ordinary synchronous paths and has no synchronizer there.
+
+The routed block's clock insertion delays, from each clock port with the modelled port driver
+and the 5% derate, read on the extracted layout of run 006, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_wr
+     - 3.49 to 6.36 ns
+     - 1.93 to 3.53 ns
+     - 1.25 to 2.30 ns
+   * - clk_rww
+     - 3.28 to 4.14 ns
+     - 1.79 to 2.29 ns
+     - 1.17 to 1.50 ns
+   * - clk_cfg
+     - 5.43 to 6.36 ns
+     - 3.00 to 3.53 ns
+     - 1.98 to 2.33 ns
+
+The low end of the clk_wr range is the SRAMs, which are clocked ahead of the flip-flops on
+purpose. The port budgets of the interface count from the mean arrival at each clock's port
+registers, so you balance the chip's tree to that mean rather than to the range.
 
 Resets
 ------
@@ -89,8 +117,9 @@ Views
 -----
 
 The hand-off views are the GDS, the LEF abstract, Liberty timing views at the slow, typical
-and fast corners, the final netlist, the SPEF of each corner and the SDC of each mode. The
-flow writes them after routing, which is not complete yet, so the README's status table says
-which exist. The SRAM macros have a typical-only timing model, so the block's timing at the
+and fast corners, the final netlist, the SPEF of each corner and the SDC of each mode.
+``make handoff`` writes them from the final database, each Liberty view in a session of its
+own corner. The notch carries routing obstructions on met1 to met5 over its whole area, and
+no cell of the block stands within 1.38 um of its faces. The SRAM macros have a typical-only timing model, so the block's timing at the
 slow and fast corners carries a 10% derate on them, and every figure that rests on that model
 is an estimate.

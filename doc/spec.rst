@@ -377,8 +377,9 @@ domain resets synchronously from it. An asynchronous assertion inside the logic 
 macro's chip select, a FIFO pointer, a host toggle or a register that clk_wr reads inside a
 setup window, and a synchronous reset rules that out.
 
-The domain reset asserts at the second or third rising edge after its port falls, and the
-logic takes its reset state at the next edge. It releases at the third or fourth rising edge
+The domain reset asserts at the first rising edge after its port falls, since the plain
+flip-flop takes the synchronizer's cleared output, and the logic takes its reset state at the
+next edge. It releases at the third or fourth rising edge
 after the port rises, and the logic runs from the edge after that. A port pulse of 1 ns or
 more is always taken. A reset that arrives while the domain's clock is stopped is held in the
 synchronizer and acts within three edges once the clock runs. Every AXI ready and valid output
@@ -424,7 +425,33 @@ is 25%.
 
 At seven tracks, 293,882 um2 of scan-inserted cells plus 25% and 1,991,769 um2 of macros give
 a die of 3246.68 by 2029.12 um and a notch of 1298.58 by 913.92 um (run 004). The design reads
-44.6% after placement repair. The outline is sized again from the measured area at RTL freeze.
+44.6% after placement repair.
+
+The routed design of run 006 holds the areas below (``make outline``, filler cells left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Area
+   * - standard cells, antenna diodes included
+     - 48,091
+     - 383,313 um2
+   * - taps
+     - 43,361
+     - 54,253 um2
+   * - SRAM macros
+     - 7
+     - 1,991,769 um2
+   * - total over a core less notch of 5,356,801 um2
+     -
+     - 2,429,335 um2, 45.4%
+
+At 45% over the core less the notch, with taps counted as their share of the rows, the routed
+area needs 5,402,478 um2. The 1.6:1 outline with the 40% by 45% notch that gives it is 3260.40
+by 2037.75 um with a notch of 1304.16 by 916.99 um, 0.4% larger in each direction than the
+present outline, which therefore stands.
 
 Macros
 ~~~~~~
@@ -556,6 +583,41 @@ the notch to the east cluster, with branches up and down the vertical channels. 
 0.6 ns within each domain and from clk_wr to clk_cfg, and 0.4 ns across the ``drv_data`` port
 registers. The port registers of each clock lie within 0.45 ns of each other at every corner.
 The clk_cfg tree is delayed at its root to match clk_wr.
+
+The built tree meets every skew limit at every corner but misses the insertion budget at ss
+(run 006), and on the extracted layout its clk_rww port registers spread over 0.48 ns at ss. Its stages are slower than the budget assumed. A clkbuf_16 stage takes
+0.35 to 0.45 ns at ss, the clock gate and multiplexer 1.0 ns with the port, and the tree
+builder roots the register tree near the middle of its sinks, so the trunk first runs 1.6 mm
+east before the tree spreads back over the whole die. Leaf buffers are then delayed to within
+0.25 ns of the latest one, which sets the skew but not the insertion delay. The SRAMs keep
+their earlier arrival, because their read data has only half a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the latest clk_wr path at ss
+     - Budget
+     - Run 006, tree database
+   * - port driver and clock gate
+     - 0.20 ns
+     - 0.37 ns
+   * - test multiplexer
+     - 0.70 ns with the gate
+     - 0.66 ns
+   * - trunk to the tree root, three repeaters
+     - 1.70 ns
+     - 1.73 ns
+   * - tree, five levels and the split long branches
+     - 0.55 ns
+     - 3.62 ns
+   * - insertion with the 5% derate
+     - 3.31 ns
+     - 6.37 ns
+
+On the extracted layout the latest clk_wr sink is reached in 6.36 ns and the latest clk_rww
+sink in 4.14 ns, from its port on the notch's north face. Meeting 3.5 ns on
+clk_wr would take a tree rooted at the port with no more than about five stages of clkbuf_16
+to the far corner, 3.9 mm away, which the 1 mm spacing of the budget does not give at ss.
 
 Port timing
 -----------

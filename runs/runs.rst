@@ -1,6 +1,9 @@
 Runs of wpc
 ===========
 
+``signoff run signoff/wpc.toml --record`` writes ``runs/signoff.csv``, the main figures of the
+last whole sign-off run (run 006), against which later runs are compared.
+
 Slack figures are at ss_100C_1v60 in mode func, with ideal clocks, 5% derates and 10% on the
 SRAMs, on the placed design unless the stage says otherwise. TNS is the sum over clk_wr,
 clk_rww and clk_cfg. Hold is not judged before the clock tree. Utilization counts standard
@@ -70,3 +73,13 @@ rests on its typical-only model and is an estimate.
      - not run
      - 16 chains, longest 315
      - 005-scan-chains
+   * - 006
+     - 7
+     - routed layout and GDS, whole sign-off
+     - +0.65 / +2.18 / +4.14 extracted; shift hold -0.30
+     - 0
+     - func +0.32 / +0.14 / +0.05 at ss / tt / ff
+     - 0
+     - 0
+     - 48,091 cells, 45.4% routed
+     - 006-routed-signoff

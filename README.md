@@ -8,53 +8,65 @@ read-back path on its own clock measures the timing error of each written transi
 adapts the table entries. A host reaches tables, accumulators and status over AXI4-Lite.
 The block is built at seven tracks (`TRACKS` = 7), so it carries 577.5 Mb/s.
 
-![Placed layout at seven tracks](doc/images/placed.png)
+![Routed layout at seven tracks](doc/images/layout.png)
 
-The picture shows the detailed placement of run 004: seven SRAM macros in the west part,
-logic in the channels and east of the macros, and the south-east notch kept free for the read
-front end. `make image` writes it.
+The picture shows the routed layout of run 006 without its filler cells, power grid and
+signal wires: seven SRAM macros in the west part, logic in the channels and east of the
+macros, the clock trees of clk_wr, clk_rww and clk_cfg on met1 to met4, and the south-east
+notch kept free for the read front end. `make image` writes it.
 
 ## Status
 
-The design is **not signed off**. The whole flow now runs from RTL to a GDS: clock trees,
-global and detailed routing, fill and the stream-out complete (`make NUM_THREADS=6 gds`).
-On that run the global route ends with setup slack +0.09 ns and hold slack +0.05 ns at the
-slow corner, detailed routing ends with 0 violations, and 4 nets still break the antenna rule
-after repair. The clock trees miss their budgets: `make clock_report` on the tree database
-gives an insertion delay of 8.91 ns on clk_wr and 4.84 ns on clk_rww at ss (limit 3.5 ns) and
-a clk_wr skew of 2.58 ns (limit 0.6 ns), because buffers added on long tree wires after the
-builder stack unevenly. The whole `signoff run` has not been made on this result, so no
-sign-off verdict is recorded. Flat timing is the sign-off timing, since the block has one
-level. The figures in the table below come from commit `97cb96d`, run 004, and the scan chains
-from commit `ed27607`, run 005, apart from the routing figures above, which come from the flow
-of the commit that added this paragraph.
+The design is **not signed off**. The whole `signoff run signoff/wpc.toml` was made on the
+routed layout of run 006 in the modes func, shift and capture at ss, tt and ff, and its
+verdict is `SIGNOFF OPEN`: 26 checks pass and the three that fail (`rtl`, shift hold in
+`slack`, and slew in `electrical`) stand in `signoff/pending` with their figures. Flat timing
+is the sign-off timing, since the block has one level. The run's main figures are recorded in
+`runs/signoff.csv`. The layout and the figures below come from the flow of commit `4ba7e2d`
+(run 006), unless the row names an earlier run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | tracks x 82.5 Mb/s | 577.46 Mb/s at 7 tracks | bench `workload` |
 | Latency, bit to driver pin | at most 9 cycles, equal on all tracks | 8 cycles on every track | bench `latency` |
-| Cells | about 37,000 (ceiling 74,000) | 38,061 logic cells before scan | run 001, 004 |
-| Setup slack, clk_wr 12.121 ns, ss | not negative | +2.14 ns at placement, +0.59 ns at global route | run 004 |
-| Setup slack, clk_rww 12.004 ns, ss | not negative | +2.56 ns at placement, +1.87 ns at global route | run 004 |
-| Setup slack, clk_cfg 24.242 ns, ss | not negative | +4.57 ns at placement, +4.26 ns at global route | run 004 |
+| Cells | about 37,000 (ceiling 74,000) | 38,098 logic cells after synthesis, 48,091 placed with fillers left out | sign-off `size`, `placement` |
+| Setup slack, ss, every mode | not negative | +0.65 ns (func and capture), +3.50 ns (shift) | sign-off `slack` |
+| Hold slack, func, ss / tt / ff | not negative | +0.32 / +0.14 / +0.05 ns | sign-off `slack` |
+| Hold slack, shift, ss / tt / ff | not negative | -0.30 / -0.23 / -0.16 ns, 7 to 14 endpoints | sign-off `slack`, pending |
+| Slew | 0.75 ns | 69 pins over at ss, 1 at tt | sign-off `electrical`, pending |
+| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 6.36 / 4.14 ns | `make clock_report`, extracted |
+| Skew in each domain, ss | at most 0.6 ns | 0.46 / 0.51 / 0.35 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
+| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.46 ns | `make clock_report`, extracted |
+| `drv_data` register skew, ss | at most 0.4 ns | 0.16 ns | `make clock_report`, extracted |
+| Port register spread, ss | within 0.45 ns | 0.33 / 0.48 / 0.14 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
 | Outline | 1.6:1 with a 40% x 45% south-east notch | 3246.68 x 2029.12 um, 1.600, notch 40.0% x 45.0% | run 004 |
-| Utilization | 45% of the core less the notch | 44.6% after placement repair, before the tree | run 004 |
-| Global route overflow | none | 0 | run 004 |
+| Utilization | 45% of the core less the notch | 45.4% routed | `make outline` |
+| Outline that 45% gives | | 3260.40 x 2037.75 um, notch 1304.16 x 916.99 um | `make outline` |
+| IR drop | under 3% per rail | 0.05% | sign-off `ir` |
+| DRC, LVS, antennas | clean | 0, clean, 0 nets | sign-off `drc`, `lvs`, `antenna` |
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` on the tests of commit "Add the measurement FIFO stress test" |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Scan chains | 16, balanced, each within one domain | 16; 7 x 279 clk_wr, 7 x 315 clk_rww, 256 and 257 clk_cfg | run 005 |
-| Hold, insertion delay, skew, IR drop, DRC, LVS, antennas | see the specification | not run yet | |
+| Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases | `make capture_pulse` on the final netlist |
+
+The insertion-delay figures miss the specification, and the clk_rww port register spread
+misses it by 0.03 ns on the extracted layout at ss, while sign-off's own `clocks` check, which
+allows 0.5 ns around the mean, passes. The specification's clock-tree section gives the cause.
+These misses are measured by the project's `scripts/clock_report.tcl`, not by `signoff`, so
+they stand here and in the run record rather than in `signoff/pending`.
 
 Closed: specification, interface and review table; reference model and testbench; RTL of
-every unit at full size; `TRACKS` from the cell count; SDC of the three modes, read clean by
-`signoff run --early`; floorplan, power grid, scan flip-flops and placement; sixteen scan
-chains and their shift simulation; the four-state reset simulation of the RTL.
+every unit at full size; SDC of the three modes; the flow from RTL to GDS with scan chains,
+clock trees, routing, fill and stream-out; the whole sign-off run and its pending list; scan
+shift, capture pulse, four-state and FIFO stress simulations; the clock measurement script;
+hand-off views (`make handoff`).
 
-Open: the clock tree budgets (insertion, skew, port register spread); 4 antenna nets; the
-whole sign-off run and its pending list; the capture pulse simulation and the hand-off views
-on the routed netlist; the clock budgets' run record. Three mutant survivors and the handshake
-loops below are listed under Verification. The RTL freeze candidate is the RTL of commit
-`c0091d4`, which no report has called to change since.
+Open: the three pending sign-off checks; the clock insertion delay at ss and the clk_rww port
+register spread on the extracted layout. Two mutant survivors and the handshake loops below
+are listed under Verification. The RTL freeze candidate is the RTL of commit `c0091d4`, which
+no report has called to change since. The outline that 45% utilization gives from the routed
+area is 3260.40 x 2037.75 um, 0.4% larger than the present one in each direction, so the
+present outline stands.
 
 ## Tools
 
@@ -69,8 +81,13 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 |---|---|
 | `.ci/run` | the test command: checks the tools and runs `make ci` |
 | `make ci` | sign-off of design, bench, coverage and mutants, flow through placement, constraint and supply checks, `signoff run --early`, the floorplan check, the scan shift simulation, the model check and the four-state simulation |
-| `make` | synthesis, floorplan, power grid, scan flip-flops, placement, timing, checks and picture |
-| `make synth` ... `make detail_place` | one stage; each saves a database under `build/wpc/` |
+| `make` | every stage to the GDS, with checks, simulations, picture and hand-off views |
+| `make synth` ... `make gds` | one stage (synth, floorplan, pdn, scan, global_place, scan_stitch, detail_place, cts, global_route, detail_route, final, gds); each saves a database under `build/wpc/` |
+| `make signoff` | the whole `signoff run`, then the project's own scripts below on the final layout |
+| `make clock_report` | insertion delay, skews and port register spread at every corner (`CLOCK_SPEF` takes extracted parasitics) |
+| `make outline` | routed cell, tap and macro area and the outline that 45% utilization gives |
+| `make capture_pulse` | capture pulse simulation of the final netlist over 200 trigger phases |
+| `make handoff` | GDS, LEF abstract, netlist, and Liberty and SPEF at each corner |
 | `make check` | floorplan and scan targets on the placed design |
 | `make scan_shift` | stitches the chains and shifts a pattern through every one |
 | `make four_state` | four-state reset simulation of the RTL in Icarus |
@@ -79,7 +96,10 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 | `signoff run signoff/wpc.toml --only lock,design,bench` | the testbench alone, about 25 s |
 
 A stage is redone when the content of its inputs or settings changes, not their dates.
-`NUM_THREADS` (default 8) is pinned so that runs repeat exactly.
+`NUM_THREADS` (default 8) is pinned so that runs repeat exactly, and it is one of the settings,
+so a different value redoes every stage. Run 006 used `make NUM_THREADS=6`; on six threads the
+chain from synthesis to the GDS takes about an hour, most of it in global placement and
+detailed routing.
 
 ## Repository
 
@@ -99,19 +119,26 @@ A stage is redone when the content of its inputs or settings changes, not their 
 
 The testbench was written from the specification, apart from the RTL, and checks every drive
 word, measurement, accumulator and register against the reference model in twelve runs. It
-passes on the RTL from 301 random start states, and passed on the synthesized netlist at eight
-tracks from 102 random start states; the netlist at seven tracks has not been simulated yet.
+passes on the RTL from 301 random start states, and sign-off's `gatesim` passes it on the
+synthesized and the final netlist at seven tracks from three random starts and from all ones
+(run 006).
 Mutant survivors of the last draw:
 
-- `wpc_clock_mux` of clk_rww with its select stuck at 0: visible only with `scan_en` at 1, which
-  no bench run can use, since clk_scan has no period in the bench's clock list. The scan shift
-  simulation of the stitched netlist exercises the select.
 - `wpc_host` line 193, the write-address state when the write handshake is not taken: the
   mutant only changes `write_response` in a state where that register is always 0, and the
   equivalence prover stopped at its conflict limit before proving it.
 - `wpc_meas_fifo` line 92, the flush flag clearing while the write side is still restarting:
   at the ports it only lengthens the flush after a clk_rww reset, within the 32-cycle bound.
   The FIFO stress test (`make fifo_stress`) catches it, but sign-off's bench sees only ports.
+
+The second draw of the reset run (`+test=resets_shift`) ends with a shift session: the
+functional clocks stop, every reset port is asserted and clk_scan pulses eight times. Each
+domain must then show a reset that only clk_scan can have carried through its synchronizer.
+It catches copies with the test multiplexer select stuck at 0 in any of the three domains.
+It shows only that clk_scan reaches each domain's reset synchronizer, so a fault that left
+other registers of a domain off clk_scan would pass it. The specification had the domain reset
+assert at the second or third rising edge after its port falls, while its own synchronizer
+structure and the RTL assert at the first; the specification now says the first.
 
 The FIFO stress test drives one measurement FIFO through 2002 random resets at seven clock
 ratios and checks every delivered word and flush. It passes on the RTL and fails on copies with
