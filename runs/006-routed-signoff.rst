@@ -139,7 +139,13 @@ Not done or not judged here:
 
 * The shift hold misses come from ``scan_in`` ports into the first flip-flop of a chain. Global
   routing repaired them on its estimate, where they passed by 0.05 ns. A trial with a 0.4 ns
-  shift hold margin found 7,665 endpoints to buffer and was stopped.
+  margin on every shift hold path found 7,665 endpoints to buffer and was stopped.
+* A second trial built the trees of clkbuf_16 alone, split clock wires over 800 um, aimed the
+  repair 30% below the slew limit and gave the scan inputs alone 0.4 ns of extra hold margin
+  (207 hold buffers). Sign-off then found 25 pins over the slew limit at ss but a worst of
+  2.07 ns at read-address bit 8 of the g_track[4] SRAM, still 6 shift hold misses (worst
+  -0.24 ns), and a new setup miss of 0.045 ns on an SRAM read path of track 3, so the flow
+  keeps the settings of run 006.
 * The remaining slew misses are nets that carry antenna diodes, clock branches driven by
   clkbuf_8 and read-address bit 8 of three SRAMs, which repair left over the limit for a reason
   not yet found.
