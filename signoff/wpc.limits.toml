@@ -110,3 +110,14 @@ figure = "aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.584
 max = 1.616
+
+# Outline that 45% utilization of the core less the notch gives, 3260.40 x 2037.75 um, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 6511000
+max = 6777000
+
+# Channel bit to driver pin
+[[goal]]
+figure = "bench_latency_cycles"
+max = 9
