@@ -157,7 +157,7 @@ detail_place place: $(BUILD)/detail_place.odb
 
 # Clock trees, the clk_cfg root delay, and repair after the trees
 $(STAMPS)/cts.sum: $(BUILD)/detail_place.odb $(SDC_FILES) flow/cts.tcl flow/clock_roots.tcl \
-		flow/clock_trunk.tcl flow/clock_balance.tcl flow/cfg_root_delay.tcl flow/port_skew.tcl flow/scan_clock.tcl \
+		flow/clock_tree.tcl flow/clock_balance.tcl flow/cfg_root_delay.tcl flow/port_skew.tcl flow/scan_clock.tcl \
 		flow/constraints.tcl flow/corners.tcl flow/legalize.tcl FORCE
 	$(call stamp,CTS LEGAL)
 

@@ -559,65 +559,91 @@ Clock tree
 ----------
 
 The insertion delay of clk_wr and clk_rww, counted from the port with its modelled driver and
-with the 5% late derate, is at most 3.5 ns at the slow corner through the controllers. The
-clk_wr budget is
+with the 5% late derate, is at most 3.5 ns at the slow corner through the controllers. Skew is
+at most 0.6 ns within each domain and from clk_wr to clk_cfg, and 0.4 ns across the
+``drv_data`` port registers. The port registers of each clock lie within 0.45 ns of each other
+at every corner.
+
+Each clock leaves its controller on a trunk that follows the data flow through the channels and
+never turns back towards its root. The trunk carries taps, each tap drives the leaf buffers of
+one region, and each leaf buffer drives a compact group of flip-flops. Every path from the test
+multiplexer to a flip-flop passes at most an express inverter, a local trunk driver, a tap and a
+leaf buffer.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Budget
-   * - port driver (buf_4)
-     - 0.20 ns
-   * - clock gate and multiplexer
-     - 0.70 ns
-   * - trunk of about 3.4 mm to the east edge, clkbuf_16 about every millimetre on a wide route
-     - 1.70 ns
-   * - local trees
-     - 0.55 ns
-   * - sum, and with the 5% derate
-     - 3.15 ns, 3.31 ns
+   * - Clock
+     - Root
+     - Trunk
+     - Sinks
+   * - clk_wr
+     - west edge, 1426 um
+     - east along the read-write channel at 1280 um, 3.0 mm, node at 1.5 mm
+     - 1956 flip-flops, 14 SRAM clock pins
+   * - clk_rww
+     - notch's north face, 1967 um
+     - up a 0.4 mm stem to 1340 um, then west 1.2 mm and east 1.0 mm
+     - 2208 flip-flops
+   * - clk_cfg
+     - north edge, 2496 um
+     - south along 2520 um, 1.0 mm
+     - 516 flip-flops
 
-The trunk runs east from the west channel along the channel between rows 1 and 2 and on above
-the notch to the east cluster, with branches up and down the vertical channels. Skew is at most
-0.6 ns within each domain and from clk_wr to clk_cfg, and 0.4 ns across the ``drv_data`` port
-registers. The port registers of each clock lie within 0.45 ns of each other at every corner.
-The clk_cfg tree is delayed at its root to match clk_wr.
+The tree is built by its own script, not by the tree builder, in these steps:
 
-The built tree meets every skew limit at every corner but misses the insertion budget at ss
-(run 006), and on the extracted layout its clk_rww port registers spread over 0.48 ns at ss. Its stages are slower than the budget assumed. A clkbuf_16 stage takes
-0.35 to 0.45 ns at ss, the clock gate and multiplexer 1.0 ns with the port, and the tree
-builder roots the register tree near the middle of its sinks, so the trunk first runs 1.6 mm
-east before the tree spreads back over the whole die. Leaf buffers are then delayed to within
-0.25 ns of the latest one, which sets the skew but not the insertion delay. The SRAMs keep
-their earlier arrival, because their read data has only half a cycle.
+1. The flip-flops are split by the median of the longer side until each region holds at most
+   150 of them within a half-perimeter of 500 um, and each region gets a tap (clkbuf_16) on the
+   trunk at the point nearest to its centre. Each region is split the same way into leaf groups of
+   at most 30 flip-flops within 200 um, with a clkbuf_16 leaf buffer in the middle of each.
+2. A trunk longer than 1.8 mm gets a node halfway. An express inverter (clkinv_16) at the root
+   drives the bare wire to the node, so that the taps near the root don't load the path to the far
+   ones.
+3. At each node, every run of up to 12 taps gets a local driver of its own, a clkbuf_16 where the
+   clock arrives in its own polarity and a clkinv_16 behind the express inverter. A clkbuf_16
+   driving 34 taps over 1.5 mm had given 0.83 ns of slew.
+4. Every SRAM clock pin gets a tap of its own with no leaf, so that the SRAMs are clocked one
+   stage ahead of the flip-flops. Their read data leaves on the falling edge and has half a cycle
+   to its registers.
+5. Early taps are then delayed as a whole to within 0.35 ns of the latest one, early leaves to
+   within 0.25 ns, the clk_cfg root to the mean arrival of clk_wr, and early port registers to
+   within 0.25 ns of the latest of their clock.
+
+The stage delays below are those of the latest clk_wr path at ss on the tree database, with
+estimated wires and the 5% derate (run 007). A clkbuf_16 stage costs 0.35 to 0.45 ns at ss even
+with a light load, so the budget is set by the number of stages, not by the wire.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the latest clk_wr path at ss
-     - Budget
-     - Run 006, tree database
-   * - port driver and clock gate
-     - 0.20 ns
+   * - Stage of the latest clk_wr path at ss
+     - Load
+     - Delay
+   * - port driver (buf_4) and clock gate (sdlclkp_4)
+     - 6 fF
      - 0.37 ns
-   * - test multiplexer
-     - 0.70 ns with the gate
-     - 0.66 ns
-   * - trunk to the tree root, three repeaters
-     - 1.70 ns
-     - 1.73 ns
-   * - tree, five levels and the split long branches
-     - 0.55 ns
-     - 3.62 ns
-   * - insertion with the 5% derate
-     - 3.31 ns
-     - 6.37 ns
+   * - test multiplexer (mux2_4), three local drivers and the express inverter
+     - 81 fF
+     - 0.59 ns
+   * - express inverter (clkinv_16), 1.5 mm to the node
+     - 415 fF
+     - 0.46 ns
+   * - local driver (clkinv_16), 11 taps
+     - 401 fF
+     - 0.53 ns
+   * - tap (clkbuf_16), 6 leaves
+     - 176 fF
+     - 0.57 ns
+   * - leaf (clkbuf_16), 15 flip-flops
+     - 66 fF
+     - 0.37 ns
+   * - insertion delay
+     -
+     - 3.08 ns
 
-On the extracted layout the latest clk_wr sink is reached in 6.36 ns and the latest clk_rww
-sink in 4.14 ns, from its port on the notch's north face. Meeting 3.5 ns on
-clk_wr would take a tree rooted at the port with no more than about five stages of clkbuf_16
-to the far corner, 3.9 mm away, which the 1 mm spacing of the budget does not give at ss.
+Run 006 reached its latest clk_wr sink in 6.36 ns on the extracted layout. The tree builder had
+rooted that tree near the middle of its sinks, so the trunk first ran 1.6 mm east and the tree
+then spread back over the whole die in five levels and split branches.
 
 Port timing
 -----------

@@ -89,6 +89,44 @@ foreach clock $::env(CTS_BALANCE_CLOCKS) {
   if {[dict size $groups] == 0} {
     error "clock_balance: no leaf buffers on $clock"
   }
+
+  # Delay early taps first, with one chain ahead of a tap in place of one ahead of each leaf
+  set taps [dict create]
+  dict for {leaf pins} $groups {
+    set input [lindex [get_pins -of_objects [dict get $cells_by_name $leaf] -filter "direction == input"] 0]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+    set tap [get_cells -of_objects $driver]
+    dict set cells_by_name [get_full_name $tap] $tap
+    dict lappend taps [get_full_name $tap] {*}$pins
+  }
+  set means [dict create]
+  dict for {tap pins} $taps {
+    dict set means $tap [mean_arrival $pins]
+  }
+  set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - $::env(CTS_BALANCE_TAP_WINDOW)}]
+  set delayed 0
+  dict for {tap mean} $means {
+    set gap [expr {$target - $mean}]
+    set coarse [expr {max(0, int(($gap - 0.4) / $::env(CTS_DELAY_COARSE_NS)))}]
+    set fine [expr {max(0, round(($gap - $coarse * $::env(CTS_DELAY_COARSE_NS)) / $::env(CTS_DELAY_FINE_NS)))}]
+    set cells [concat [lrepeat $coarse $::env(CTS_CFG_DELAY_COARSE)] [lrepeat $fine $::env(CTS_CFG_DELAY_FINE)]]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    incr delayed
+    set cell [dict get $cells_by_name $tap]
+    set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    foreach master $cells {
+      insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $input]] \
+        -load_pins $input -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name tap_delay
+      incr added
+    }
+  }
+  puts [format "clock_balance: %s, %d of %d taps delayed to %.3f ns" $clock $delayed [dict size $taps] $target]
+  estimate_parasitics -placement
+
   for {set pass 0} {$pass < 3} {incr pass} {
     set means [dict create]
     dict for {leaf pins} $groups {

@@ -18,48 +18,18 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 legalize
 estimate_parasitics -placement
 
-# Fix the controllers where they are, because the tree builder otherwise moves each test
-# multiplexer to the middle of its sinks.
+# Fix the controllers where they are, so that each trunk starts at its port
 foreach inst $controller_cells {
   $inst setPlacementStatus FIRM
 }
 
 # Build the trees below the test multiplexers
 # The port drives only its controller ahead of the multiplexer, so no tree is built there.
-# Sinks are clustered so that every leaf buffer drives a compact group, and the macros get
-# their own tree with one leaf for at most two clock pins, because a leaf for four macros
-# spread over 1.4 mm left their clock pins at over 0.75 ns of slew. Non-default rules are
-# left off, because post-tree repair stopped on them (ODB-0445) in other sky130 runs of this
-# OpenROAD. Dummy loads are left off too, because with both corners read the builder finds
-# no layout for its dummy cell (CTS-0118).
-# The builder buffers its own branches at a fixed spacing and at branch points, so that
-# every path from the root passes the same number of buffers over the same wire length.
-# Without that it left branches of up to 1.1 mm unbuffered, and the wire repair below then
-# put up to seven buffers on some branches and none on others (2.6 ns of clk_wr skew).
-clock_tree_synthesis \
-  -clk_nets $::env(CTS_CLOCK_NETS) \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -branching_point_buffers_distance $::env(CTS_BRANCH_DISTANCE) \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
-  -repair_clock_nets \
-  -apply_ndr none \
-  -dont_use_dummy_load
-
-# Lay the trunks
-source flow/clock_trunk.tcl
-
-# Split long clock wires
-# The builder's estimate left the macro tree and the last level of the register trees
-# driving up to 0.7 pF of wire, with slews of 1.0 to 1.5 ns at the SRAM clock pins. The
-# split comes ahead of the delay steps below, because they measure arrivals, and a long
-# wire's slew made those arrivals up to 4 ns late.
-repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+# The tree builder rooted each register tree near the middle of its sinks and spread it back
+# over the die in five levels, so the latest clk_wr sink was reached in 6.4 ns at ss. Trunks
+# of inverters along the channels, taps and one level of leaves reach it in four stages.
+source flow/clock_tree.tcl
+estimate_parasitics -placement
 
 # Hold the scan controls while the steps below measure clock arrivals
 # With scan_en free, the timer carries its data arrival through each clock gate's test
@@ -114,7 +84,8 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners, with data cells only
+set_dont_use $::env(DATA_DONT_USE)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)

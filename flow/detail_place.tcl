@@ -8,6 +8,7 @@ source flow/constraints.tcl
 
 # Keep probe and low-power cells out of repair
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(DATA_DONT_USE)
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
 estimate_parasitics -placement

@@ -9,6 +9,7 @@ read_sdc $::env(FLOW_SDC)
 
 # Keep probe and low-power cells out of repair
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(DATA_DONT_USE)
 
 # Wire parasitics and routing layers
 source $::env(RC_TCL)

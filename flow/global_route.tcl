@@ -10,6 +10,7 @@ source flow/legalize.tcl
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(DATA_DONT_USE)
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
 foreach layer {met1 met2 met3 met4} adjustment $::env(PLACE_LAYER_ADJUST) {

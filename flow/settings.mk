@@ -23,6 +23,10 @@ export TIE_CELL := sky130_fd_sc_hd__conb_1
 export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+# Clock cells stay on the clock trees. Repair had strung clkbuf_2 repeaters along the data
+# nets from track 4's SRAM to host_rdata.
+export DATA_DONT_USE := sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* \
+    sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
 
 # Synthesis
 export SYNTH_ABC_SCRIPT := flow/abc.script
@@ -102,18 +106,24 @@ export TIMING_ROUTE_FANOUT := 1000
 export CTS_FAST_CORNER := ff_n40C_1v95
 export CTS_ROOT_GROUPS := u_ctrl_wr clk_wr u_ctrl_rww clk_rww u_cfg_mux clk_cfg
 export CTS_ROOT_INSET := 12
-export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
-export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_TRUNKS := u_ctrl_wr/u_mux/u_cell/X u_ctrl_rww/u_mux/u_cell/X u_cfg_mux/u_cell/X
-export CTS_TRUNK_SPACING := 450
-export CTS_CLOCK_NETS := clk_wr_core clk_rww_core clk_cfg_core
-export CTS_CLUSTER_SIZE := 30
-export CTS_CLUSTER_DIAMETER := 100
-export CTS_MACRO_CLUSTER_SIZE := 2
-export CTS_MACRO_CLUSTER_DIAMETER := 200
+# Trunks run from each test multiplexer along a line in a channel, horizontal (h) at a height
+# or vertical (v) at an x, in um, with a repeater at least every segment. A clkinv_16 drives
+# 1.5 mm of met3 and its taps in about 0.55 ns at ss, where a clkbuf_16 needs about 0.8 ns.
+export CTS_TRUNK_LINES := clk_wr_core h 1280 clk_rww_core h 1340 clk_cfg_core v 2520
+export CTS_TRUNK_SEGMENT := 1800
+export CTS_TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
+export CTS_TRUNK_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export CTS_TAP_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export CTS_STRETCH_MAX_TAPS := 12
+export CTS_TAP_MAX_SINKS := 150
+export CTS_TAP_SPAN := 500
+export CTS_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export CTS_LEAF_MAX_SINKS := 30
+export CTS_LEAF_SPAN := 200
 # Leaf buffers of each clock are delayed to within this window of the latest, in ns
 export CTS_BALANCE_CLOCKS := clk_wr clk_rww clk_cfg
 export CTS_BALANCE_WINDOW := 0.25
+export CTS_BALANCE_TAP_WINDOW := 0.35
 export CTS_BALANCE_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_8
 export CTS_CFG_ROOT_PIN := u_cfg_mux/u_cell/X
 export CTS_CFG_DELAY_COARSE := sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -128,12 +138,6 @@ export CTS_SCAN_MULTIPLEXERS := u_ctrl_wr/u_mux/u_cell clk_wr u_ctrl_rww/u_mux/u
 export CTS_PORT_GROUPS := clk_wr fmt_data*,fmt_valid,drv_data*,drv_valid clk_rww rb_sample*,rb_bit*,rb_valid \
     clk_cfg s_axi_*
 export CTS_PORT_SPREAD := 0.25
-export CTS_MAX_WIRE := 1000
-# Spacing of the builder's own buffers along its branches, and the branch length above
-# which a branch end gets one, in um. A clkbuf_16 drives a millimetre of met3 with a slew
-# of about 0.3 ns at ss, and every stage costs about 0.4 ns, so stages are kept long.
-export CTS_BUFFER_DISTANCE := 1000
-export CTS_BRANCH_DISTANCE := 500
 export CTS_CONTROLLER_BUFFER := sky130_fd_sc_hd__clkbuf_4
 export CTS_SETUP_MARGIN := 0.10
 export CTS_HOLD_MARGIN := 0.05
