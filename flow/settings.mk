@@ -83,7 +83,9 @@ export STITCH_CHAINS := 16
 export STITCH_IN_PORT := scan_in
 export STITCH_OUT_PORT := scan_out
 export STITCH_DATA_PIN := SCD
-export STITCH_SYNC_FIRST := *sync*/stage[0]*
+# Synchronizer stages that feed another stage, kept from the chain ends. The pointer
+# synchronizers have three stages, so their middle stage counts too.
+export STITCH_SYNC_FIRST := *sync*/stage[0]* *_pointer_sync/stage[1]*
 
 # Placement
 export PLACE_DENSITY := 0.50

@@ -18,6 +18,12 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions \
 setattr -unset init
 hierarchy -check -top $design
 
+# Map register arrays word by word, so that every stage keeps its index
+# Left to synth, a synchronizer's stages merge into one wide word named after the first.
+yosys proc
+memory_collect
+memory_map
+
 # Keep the clock gates and clock multiplexers as written
 foreach cell $::env(SYNTH_CLOCK_CELLS) {
   setattr -set keep 1 t:$cell
@@ -25,13 +31,17 @@ foreach cell $::env(SYNTH_CLOCK_CELLS) {
 
 # Map to generic logic
 # Adders get a Kogge-Stone carry tree, and ABC runs once, after flip-flop mapping.
+# State machines keep their RTL encoding, so that every state flip-flop pairs with its RTL
+# register when the netlist is compared with the RTL.
 puts "synth: generic synthesis"
-synth -top $design -booth -noabc -extra-map $::env(SYNTH_ADDER_MAP)
-opt_clean -purge
+synth -top $design -booth -noabc -nofsm -extra-map $::env(SYNTH_ADDER_MAP)
 
 # Name flip-flops after their registers
-splitnets
+# Naming comes before the purge, which moves a flip-flop that drives an output port onto the
+# port's net, so that a synchronizer's last stage would take the name of its output.
 yosys rename -wire t:*DFF*
+opt_clean -purge
+splitnets
 
 # Map flip-flops
 set dont_use {}
