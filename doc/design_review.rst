@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan alone, and the
 findings below were worked by hand. DR-20 to DR-25 come from a later reading of the same plan, and DR-26 to DR-33 from a review
-of the revised specification, which changed the reset and FIFO schemes.
+of the revised specification, which changed the reset and FIFO schemes. DR-34 to DR-41 come
+from a review of the clock tree section (trunks, taps and leaves, run 009) from the requirements
+and the specification alone.
 Each row names the test or run that covers it. A row stays open until that test or run exists
 and passes, and the status column names the run that closed it.
 
@@ -267,3 +269,69 @@ and passes, and the status column names the run that closed it.
        written.
      - bench run ``setcount``
      - closed: the bench runs pass at commit 447f67d
+   * - DR-34
+     - An SRAM clock pin, one stage ahead of the flip-flops, arrives 0.48 to 0.9 ns before the
+       latest flip-flop of its domain (a far tap with a full leaf against an SRAM tap on the same
+       driver), over the 0.6 ns domain skew.
+     - serious
+     - Not changed. The domain skew counts flip-flops, as the specification now states, and
+       the SRAMs are early on purpose because their read data has half a cycle. Paths to and
+       from the SRAMs are timed with their real arrivals.
+     - sign-off setup and hold in every mode and corner on the routed layout, run 010
+     - open
+   * - DR-35
+     - Taps sit on the trunk while the regions of the south margin, the read channel and the
+       north margin lie 0.6 to 1.2 mm away round a macro. A 2.2 mm tap net of 480 fF gives
+       0.73 ns of slew and 0.99 ns of delay at ss, and a full leaf behind it reaches 3.36 to
+       3.52 ns.
+     - serious
+     - Judged on the extracted layout, where the routes round the macros are real.
+     - ``make clock_report`` and sign-off slew on the extracted layout, run 010
+     - open
+   * - DR-36
+     - Taps within 0.35 ns and leaves within 0.25 ns could add to 0.6 ns before the 5% derate
+       on about 2 ns of tree.
+     - minor
+     - The leaf window is domain-wide, so a leaf can't be more than 0.25 ns from the latest
+       leaf whatever its tap. The specification says so, and skew is measured with the derate.
+     - ``make clock_report`` at ss, tt and ff
+     - open
+   * - DR-37
+     - The stage table's rows summed to 2.89 ns against a total of 3.08 ns.
+     - minor
+     - The rows were read off the early (capture) clock path. They are now the late path's, which
+       adds to 3.08 ns.
+     - specification's stage table, run 009
+     - closed: run 009
+   * - DR-38
+     - The node rule ("a trunk longer than 1.8 mm") was ambiguous for clk_rww, whose arms add to
+       2.6 mm while its longest path is 1.6 mm.
+     - minor
+     - The rule counts each arm's path from the root, stem included, as the script does.
+     - specification's tree steps
+     - closed: run 009
+   * - DR-39
+     - Tap and root delay cells fall outside the rule of at most four stages, and were not
+       named.
+     - minor
+     - The cells (clkdlybuf4s50_2 and clkbuf_2) are named, and the rule says they sit only on
+       early paths.
+     - specification's tree steps
+     - closed: run 009
+   * - DR-40
+     - The controllers' own registers, clocked ahead of the gate, would show 2.7 ns of skew in
+       a measure over all sinks.
+     - minor
+     - They are outside the balanced tree, their only path into it is the gate's enable, and
+       the clock report leaves them out, as the specification states.
+     - ``make clock_report``
+     - closed: run 009
+   * - DR-41
+     - The clk_scan route from the south edge to the three multiplexers and the scan inputs'
+       minimum delay were not given, and scan-in hold at the first chain flip-flop fails
+       without repair.
+     - minor
+     - The specification describes the clk_scan route and its balance. Scan-in hold is
+       repaired after routing on extracted parasitics.
+     - sign-off hold in shift at ss and ff, run 010
+     - open

@@ -596,22 +596,38 @@ The tree is built by its own script, not by the tree builder, in these steps:
    150 of them within a half-perimeter of 500 um, and each region gets a tap (clkbuf_16) on the
    trunk at the point nearest to its centre. Each region is split the same way into leaf groups of
    at most 30 flip-flops within 200 um, with a clkbuf_16 leaf buffer in the middle of each.
-2. A trunk longer than 1.8 mm gets a node halfway. An express inverter (clkinv_16) at the root
-   drives the bare wire to the node, so that the taps near the root don't load the path to the far
-   ones.
+2. An arm whose path from the root (stem and arm) is longer than 1.8 mm gets a node halfway
+   along that path, so clk_wr has one node and clk_rww and clk_cfg have none. An express inverter
+   (clkinv_16) at the root drives the bare wire to the node, so that the taps near the root don't
+   load the path to the far ones.
 3. At each node, every run of up to 12 taps gets a local driver of its own, a clkbuf_16 where the
-   clock arrives in its own polarity and a clkinv_16 behind the express inverter. A clkbuf_16
-   driving 34 taps over 1.5 mm had given 0.83 ns of slew.
+   clock arrives in its own polarity and a clkinv_16 behind the express inverter. Every path thus
+   passes zero or two inverters. A clkbuf_16 driving 34 taps over 1.5 mm had given 0.83 ns of
+   slew.
 4. Every SRAM clock pin gets a tap of its own with no leaf, so that the SRAMs are clocked one
    stage ahead of the flip-flops. Their read data leaves on the falling edge and has half a cycle
    to its registers.
-5. Early taps are then delayed as a whole to within 0.35 ns of the latest one, early leaves to
-   within 0.25 ns, the clk_cfg root to the mean arrival of clk_wr, and early port registers to
-   within 0.25 ns of the latest of their clock.
+5. Delay cells (clkdlybuf4s50_2 of about 0.9 ns and clkbuf_2 of about 0.17 ns at ss) then bring
+   the early taps as a whole to within 0.35 ns of the latest tap, and every leaf of the domain to
+   within 0.25 ns of the domain's latest leaf. They also delay the clk_cfg root to the mean
+   arrival of clk_wr, and early port registers to within 0.25 ns of the latest of their clock.
+   These cells come on top of the four stages of step 3's rule, but only on paths that arrive
+   early.
+
+The skew limits count flip-flops only, with the 5% derate. The SRAM clock pins arrive earlier
+on purpose, and the paths to and from them are timed with their real arrivals in every mode and
+corner. The ten registers of the two clock controllers run on the port clock ahead of the gate,
+and their only path into the tree is the gate's enable, so they are outside the balanced tree.
+
+clk_scan enters on the south edge and reaches the test multiplexers of the three domains on the
+west edge, on the notch's north face and on the north edge, over 1.5 to 3.5 mm of buffered
+wire. Delay cells at the clk_scan input of the earlier multiplexers line the domains up, so that
+paths between domains, which shift times as paths of one clock, keep their hold.
 
 The stage delays below are those of the latest clk_wr path at ss on the tree database, with
-estimated wires and the 5% derate (run 007). A clkbuf_16 stage costs 0.35 to 0.45 ns at ss even
-with a light load, so the budget is set by the number of stages, not by the wire.
+estimated wires and the 5% derate (run 009). Each delay includes the wire that the stage drives.
+A clkbuf_16 stage costs 0.35 to 0.45 ns at ss even with a light load, so the budget is set by
+the number of stages, not by the wire.
 
 .. list-table::
    :header-rows: 1
@@ -627,16 +643,16 @@ with a light load, so the budget is set by the number of stages, not by the wire
      - 0.59 ns
    * - express inverter (clkinv_16), 1.5 mm to the node
      - 415 fF
-     - 0.46 ns
+     - 0.51 ns
    * - local driver (clkinv_16), 11 taps
      - 401 fF
-     - 0.53 ns
+     - 0.59 ns
    * - tap (clkbuf_16), 6 leaves
      - 176 fF
-     - 0.57 ns
+     - 0.63 ns
    * - leaf (clkbuf_16), 15 flip-flops
      - 66 fF
-     - 0.37 ns
+     - 0.40 ns
    * - insertion delay
      -
      - 3.08 ns
