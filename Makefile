@@ -45,7 +45,7 @@ endef
 
 .PHONY: all synth views floorplan pdn scan global_place detail_place place timing image \
 	cts global_route detail_route final gds handoff clock_report outline signoff \
-	checks check ci four_state fifo_stress model_check scan_stitch scan_shift capture_pulse clean FORCE
+	checks check ci four_state four_state_netlist fifo_stress model_check scan_stitch scan_shift capture_pulse clean FORCE
 
 all: gds checks check scan_shift capture_pulse timing image handoff
 
@@ -322,6 +322,12 @@ ci:
 # Four-state reset simulation of the RTL
 four_state:
 	scripts/four_state_sim.sh
+
+# Four-state reset simulation of a netlist, by default the final one
+FOUR_STATE_NETLIST ?= $(BUILD)/final.v
+
+four_state_netlist: $(FOUR_STATE_NETLIST)
+	scripts/four_state_sim.sh --netlist $(FOUR_STATE_NETLIST) --name $(basename $(notdir $(FOUR_STATE_NETLIST)))
 
 # Measurement FIFO stress test of random resets
 fifo_stress:

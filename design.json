@@ -65,6 +65,7 @@
     "top": "wpc_tb",
     "files": [
       "model/wpc_model.sv",
+      "tb/wpc_sram_model.sv",
       "tb/wpc_bench_pkg.sv",
       "tb/wpc_tb.sv"
     ],

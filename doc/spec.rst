@@ -411,6 +411,29 @@ transfer while the logic behind it is in reset.
        sides flush, and gain and clamp return to 64 and 2047 until the host's values arrive
        again.
 
+The gain and drop-count handshakes between clk_cfg and clk_rww take a known state from the
+reset of either side alone, so they also start from a known state in a four-state simulation of
+the netlist. The receiving side holds its acknowledge high while it is in reset, and the clk_cfg
+side of the drop counts holds it for two cycles more. The sending side takes that acknowledge
+as the answer to any request it has raised, lowers the request and sends again only after the
+acknowledge has fallen. A reset of the sending side never withdraws a raised request. It waits
+for the acknowledge instead, so a request cut short can never reach the other side while the
+held data change. The receiving side loads only a request that it has seen low and then high
+outside its reset, so a transfer that meets a reset is dropped and sent again. clk_rww asks
+for gain and clamp after its own reset with a flag of its own, clk_cfg sends them after its
+reset, and the drop counts are sent continuously.
+
+A receiving side in reset can end a request one sending cycle after it rose, and the sending
+side can then change its held data two of its cycles after the rise. The receiving side loads a
+request no later than three of its own cycles after the rise, because one cycle may be lost to
+a metastable first stage and the synchronizer has two stages. For gain and clamp that is 36 ns,
+within the 48.5 ns of two clk_cfg cycles. For the drop counts, three clk_cfg cycles (72.7 ns)
+exceed two clk_rww cycles, so the clk_cfg side keeps its acknowledge high until such a request
+has ended instead. clk_rww lowers a request at most four of its cycles (48.5 ns) after the
+acknowledge rises at the first edge of the reset. A reset lasts at least two clk_cfg cycles, so
+with the two extra cycles the first request that clk_cfg can load after the reset is sampled at
+least three clk_cfg cycles (72.7 ns) after the acknowledge rose.
+
 ``rb_lol`` and ``scan_trigger`` are asynchronous and reach only synchronizer inputs.
 
 Floorplan

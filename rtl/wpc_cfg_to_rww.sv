@@ -72,11 +72,16 @@ module wpc_cfg_to_rww #(
     .q   (request_sync)
   );
 
-  // The acknowledge follows the request also in reset, so a reset of either side never
-  // makes a pulse that the other side could take for a handshake. A transfer that meets a
-  // reset here is not loaded, and the dirty flag sends it again.
-  always_ff @(posedge rww_clk)
-    acknowledge <= request_sync;
+  // A reset holds the acknowledge high, so that the handshake starts from a known state. The
+  // send side takes it for the acknowledge of any raised request and waits for it to fall
+  // before it sends again. A transfer that meets a reset here is not loaded, and the stale
+  // flag below has it sent again.
+  always_ff @(posedge rww_clk) begin
+    if (!rww_rst_n)
+      acknowledge <= 1'b1;
+    else
+      acknowledge <= request_sync;
+  end
 
   always_ff @(posedge rww_clk) begin
     if (!rww_rst_n) begin

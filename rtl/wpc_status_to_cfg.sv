@@ -17,6 +17,7 @@ module wpc_status_to_cfg #(
   logic [16*TRACKS-1:0]  held;
   logic                  request_sync;
   logic                  acknowledge;
+  logic [1:0]            reset_history;
 
   // Send side on clk_rww
   assign idle = !request & !acknowledge_sync;
@@ -51,9 +52,19 @@ module wpc_status_to_cfg #(
     .q   (request_sync)
   );
 
-  // Follow the request also in reset
+  // Hold the acknowledge high in reset and for two cycles after it
+  // clk_rww can raise a request just before it sees the held acknowledge, drop it at once and
+  // snapshot again two of its cycles later. The two extra cycles let that request end before
+  // clk_cfg can load it, so clk_cfg never loads counts that are changing.
   always_ff @(posedge cfg_clk)
-    acknowledge <= request_sync;
+    reset_history <= {reset_history[0], !cfg_rst_n};
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n || reset_history != 2'b00)
+      acknowledge <= 1'b1;
+    else
+      acknowledge <= request_sync;
+  end
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n)

@@ -65,7 +65,7 @@ else
   echo "four-state: RTL from $rtl_dir (${#design[@]} files), TRACKS 7"
 fi
 
-work=build/four_state/$name
+work=${BUILD_DIR:-build/wpc}/four_state/$name
 rm -rf "$work"
 mkdir -p "$work"
 

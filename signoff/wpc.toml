@@ -137,3 +137,16 @@ scheme = "static"
 from = ["u_host/*", "u_wr_control/*"]
 modes = ["capture"]
 reason = "In capture the cfg domain sits on clk_scan, which the tester holds, so its registers do not change while clk_wr and clk_rww pulse and nothing they launch is taken there."
+
+# Faults planted in copies of the design, each with the bench run that catches it
+[[fault]]
+patch = "tests/faults/lookup_bypass_removed.patch"
+fails = "bench:run/test=collide,seed=8"
+
+[[fault]]
+patch = "tests/faults/fifo_write_reset_no_flush.patch"
+fails = "bench:run/test=lock,seed=7"
+
+[[fault]]
+patch = "tests/faults/gain_clamp_not_resent.patch"
+fails = "bench:run/test=resets,seed=5"

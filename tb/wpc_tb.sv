@@ -235,9 +235,10 @@ module wpc_tb;
   real rww_edge_time;
   real rww_edge_before;
 
-  // Latest clk_wr edges, for resets timed against them
+  // Latest clk_wr and clk_cfg edges, for resets timed against them
   real wr_edge_time;
   real wr_edge_before;
+  real cfg_edge_time;
 
   // Host transactions
   axi_transaction write_queue[$];
@@ -299,6 +300,12 @@ module wpc_tb;
     target = rww_cycle + cycles;
     while (rww_cycle < target)
       wr_wait(1);
+  endtask
+
+  // Wait on clk_rww alone, for times when clk_wr is stopped
+  task automatic rww_edges(int cycles);
+    repeat (cycles) @(posedge clk_rww);
+    #2;
   endtask
 
   function automatic logic [15:0] drive_of(int t);
@@ -833,6 +840,7 @@ module wpc_tb;
   always @(posedge clk_cfg) begin
     #1.5;
     cfg_cycle++;
+    cfg_edge_time = $realtime - 1.5;
     cfg_reset_at_edge = domain_in_reset(cfg_sync);
     cfg_reset_known_at_edge = domain_known_in_reset(cfg_sync);
     reset_sync_edge(cfg_sync, rst_cfg_n, cfg_cleared);
@@ -1732,6 +1740,50 @@ module wpc_tb;
     wr_wait(1);
   endtask
 
+  // rst_rww_n pulse whose domain reset of two clk_rww cycles falls between two clk_cfg edges
+  // clk_cfg then never sees clk_rww in reset, so only the request that clk_rww raises itself
+  // brings gain and clamp back.
+  task automatic rww_reset_between_cfg_edges();
+    real cfg_period_seen;
+    real rww_period_seen;
+    real reset_edge;
+    real lead;
+    real margin;
+    longint edges_before;
+    bit found;
+    margin = 0.02;
+    found = 0;
+    reset_edge = 0.0;
+    cfg_period_seen = 2.0 * (wr_edge_time - wr_edge_before);
+    rww_period_seen = rww_edge_time - rww_edge_before;
+
+    // Find the clk_rww edge at which the domain reset asserts
+    for (int k = 3; k < 8000 && !found; k++) begin
+      reset_edge = rww_edge_time + k * rww_period_seen;
+      edges_before = longint'($floor((reset_edge - cfg_edge_time) / cfg_period_seen));
+      lead = reset_edge - (cfg_edge_time + edges_before * cfg_period_seen);
+      found = lead > margin && lead + 2.0 * rww_period_seen < cfg_period_seen - margin;
+    end
+    if (!found) begin
+      board.fail("bench: no two clk_rww cycles found between clk_cfg edges");
+      return;
+    end
+
+    // Pulse the port between two clk_rww edges
+    #(reset_edge - 3.0 - $realtime);
+    rst_rww_n = 0;
+    #2.0;
+    rst_rww_n = 1;
+    #2.5;
+
+    // Check that the edge came where it was aimed, or the case was not tested
+    if (rww_edge_time - reset_edge > 0.002 || rww_edge_time - reset_edge < -0.002
+        || cfg_edge_time + cfg_period_seen < reset_edge + 2.0 * rww_period_seen)
+      board.fail($sformatf("bench: clk_rww edge at %0.3f ns and clk_cfg edge at %0.3f ns, aimed at %0.3f ns",
+                           rww_edge_time, cfg_edge_time, reset_edge));
+    wr_wait(1);
+  endtask
+
   // Each domain reset alone, in mid-traffic, with an access right after it
   task automatic run_resets();
     axi_transaction transaction;
@@ -1937,6 +1989,18 @@ module wpc_tb;
       rww_wait(CONFIG_SETTLE + 20);
     end
 
+    // A clk_rww reset that clk_cfg never sees, with gain and clamp away from their reset values
+    $display("bench: rst_rww_n of two clk_rww cycles between clk_cfg edges");
+    for (int t = 0; t < board.tracks; t++)
+      reg_write(16'(ADDR_GAIN + 4 * t), 40 + 3 * t);
+    reg_write(16'(ADDR_CLAMP), 30);
+    wr_wait(CONFIG_SETTLE + 10);
+    measure_and_check(200);
+    set_fate(FATE_FORBID);
+    rww_reset_between_cfg_edges();
+    rww_wait(CONFIG_SETTLE + 20);
+    measure_and_check(400);
+
     // Read every accumulator that took a measurement, so that a word taken twice shows
     for (int t = 0; t < board.tracks; t++)
       for (int p = 0; p < ENTRIES; p++)
@@ -2055,6 +2119,37 @@ module wpc_tb;
     readback_noise = 12;
     readback_offset = 0;
     measure_and_check(300);
+
+    // clk_wr stops after the flush of a clk_rww reset has been acknowledged, but before the
+    // reset ends. The write side lowers its flag when its reset ends, so the FIFO fills and
+    // counts its drops while clk_wr is still stopped.
+    $display("bench: clk_wr stopped after the flush of rst_rww_n is acknowledged");
+    for (int t = 0; t < board.tracks; t++)
+      reg_write(16'(ADDR_GAIN + 4 * t), GAIN_RESET);
+    reg_write(16'(ADDR_CLAMP), 2047);
+    wr_wait(CONFIG_SETTLE + 10);
+    readback_quiet();
+    board.clear_loose();
+    rst_rww_n = 0;
+    rww_wait(24);
+    @(negedge clk_cfg);
+    wr_run = 0;
+    rww_edges(10);
+    rst_rww_n = 1;
+    readback_noise = 0;
+    readback_offset = 6;
+    set_fate(FATE_LOOSE);
+    readback_mode = RB_DENSE;
+    rww_edges(48);
+    readback_mode = RB_QUIET;
+    rww_edges(16);
+    wr_run = 1;
+    wr_wait(300);
+    for (int t = 0; t < MAX; t++)
+      drops_before[t] = 0;
+    account_drops(drops_before, drops_after);
+    readback_noise = 12;
+    readback_offset = 0;
     check_written();
   endtask
 
@@ -2202,6 +2297,26 @@ module wpc_tb;
     for (int t = 0; t < board.tracks; t++)
       reg_read_check(16'(ADDR_DROPS + 4 * t));
     overflow_check(200, drops);
+
+    // A clk_rww reset discards the words in the FIFOs
+    // A sweep reads no FIFO, so the words written during it stay there until the reset.
+    $display("bench: rst_rww_n with the FIFOs full during a sweep");
+    reg_write(16'(ADDR_CMD), 32'd1);
+    set_fate(FATE_DISCARD);
+    readback_mode = RB_DENSE;
+    rww_wait(40);
+    readback_mode = RB_QUIET;
+    rww_wait(12);
+    rst_rww_n = 0;
+    rww_wait(8);
+    rst_rww_n = 1;
+    wait_sweep_done();
+    wr_wait(200);
+    for (int t = 0; t < board.tracks; t++) begin
+      sram_read_check(t, ENTRIES + 8'h7F);
+      sram_read_check(t, ENTRIES + 8'hFF);
+      reg_read_check(16'(ADDR_DROPS + 4 * t));
+    end
   endtask
 
   // Overflow on every track, with DROPS read as it moves
@@ -3109,6 +3224,7 @@ module wpc_tb;
     rww_edge_before = 0.0;
     wr_edge_time = 0.0;
     wr_edge_before = 0.0;
+    cfg_edge_time = 0.0;
     wr_release_cycle = 0;
     wr_cycle = 0;
     cfg_cycle = 0;

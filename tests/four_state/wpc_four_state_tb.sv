@@ -9,6 +9,7 @@ module wpc_four_state_tb;
   parameter int RUN_CYCLES = 400;
   parameter int DRAIN_CYCLES = 40;
   parameter int TIMEOUT_CYCLES = 64;
+  parameter int SWEEP_TIMEOUT_CYCLES = 1600;
 
   localparam real WR_PERIOD = 12.121;
   localparam real RWW_PERIOD = 12.004;
@@ -19,7 +20,7 @@ module wpc_four_state_tb;
   // port falls, at the latest.
   localparam int RESET_ACTED_EDGES = 4;
 
-  localparam int CONTROLS = 9;
+  localparam int CONTROLS = 8;
   localparam int PHASES = 3;
   localparam int PHASE_RESET = 0;
   localparam int PHASE_RUN = 1;
@@ -31,7 +32,30 @@ module wpc_four_state_tb;
   localparam logic [31:0] REGISTER_EXPECTED = 32'h0000_5AC3;
   localparam logic [15:0] TRACK_ADDRESS = 16'(32'h1000 + 32'h800 * (TRACKS - 1) + 4 * 42);
   localparam logic [31:0] TRACK_DATA = 32'h3C5A_96E1;
+  localparam logic [15:0] CTRL_ADDRESS = 16'h0004;
+  localparam logic [15:0] STATUS_ADDRESS = 16'h000C;
+  localparam logic [15:0] CLAMP_ADDRESS = 16'h0010;
+  localparam logic [15:0] GAIN_ADDRESS = 16'h0200;
   localparam logic [15:0] DROPS_ADDRESS = 16'h0300;
+
+  // Crossing test: adaptation on with a set count of 128, so no measurement steps an entry
+  localparam logic [31:0] CTRL_ADAPT = 32'h0000_0071;
+  localparam int CLAMP = 70;
+  localparam int GAIN_FIRST = 80;
+  localparam int GAIN_STEP = 8;
+
+  // Read-back stream: levels in runs of four, so every measured transition has one transition
+  // four samples before it and none within three after it. Its tag is 8'h40 when falling and
+  // 8'hC0 when rising. The samples around a rising transition are -64 and +32, which gives an
+  // error of GAIN - GAIN / 2 under the clamp, and around a falling one +100 and -20, which
+  // gives more than the clamp at every gain used here.
+  localparam int STREAM_SAMPLES = 72;
+  localparam int MEASURED = 16;
+  localparam int FIFO_DEPTH = 8;
+  localparam logic [7:0] FALLING_TAG = 8'h40;
+  localparam logic [7:0] RISING_TAG = 8'hC0;
+  localparam logic [15:0] SRAM_ADDRESS = 16'h1000;
+  localparam int SRAM_STRIDE = 16'h0800;
 
   // Ports
   logic                 clk_wr;
@@ -83,8 +107,11 @@ module wpc_four_state_tb;
   realtime              first_unknown [CONTROLS];
   int                   drv_data_checked [PHASES];
   int                   drv_data_unknown [PHASES];
+  int                   scan_out_unknown [PHASES];
   int                   rdata_checked [PHASES];
   int                   rdata_unknown [PHASES];
+  bit                   stream_on;
+  int                   stream_index;
 
 `ifdef NETLIST
   wpc dut (
@@ -156,6 +183,35 @@ module wpc_four_state_tb;
     end
   end
 
+  // Read-back stream, presented after each clk_rww edge
+  function automatic bit stream_level(input int index);
+    return (index / 4) % 2 == 1;
+  endfunction
+
+  function automatic logic [7:0] stream_sample(input int index);
+    bit level;
+    level = stream_level(index);
+    if (index % 4 == 3)
+      return level ? 8'sd100 : -8'sd64;
+    if (index % 4 == 0 && index > 0)
+      return level ? 8'sd32 : -8'sd20;
+    return level ? 8'sd40 : -8'sd40;
+  endfunction
+
+  always @(posedge clk_rww) begin
+    #(INPUT_DELAY);
+    if (stream_on && stream_index < STREAM_SAMPLES) begin
+      rb_valid = 1'b1;
+      rb_bit = {TRACKS{stream_level(stream_index)}};
+      rb_sample = {TRACKS{stream_sample(stream_index)}};
+      stream_index++;
+    end else if (stream_on) begin
+      rb_valid = 1'b0;
+      rb_bit = 'x;
+      rb_sample = 'x;
+    end
+  end
+
   // Idle inputs
   // Payloads stay unknown whenever their valid is low, as a master or a front end may leave
   // them, so no control output can depend on them.
@@ -217,8 +273,7 @@ module wpc_four_state_tb;
       4:       return "s_axi_arready";
       5:       return "s_axi_rvalid";
       6:       return "s_axi_bresp";
-      7:       return "s_axi_rresp";
-      default: return "scan_out";
+      default: return "s_axi_rresp";
     endcase
   endfunction
 
@@ -246,9 +301,8 @@ module wpc_four_state_tb;
                   dut.u_host.read_ready, dut.cfg_rst_n, dut.u_host.state);
       5: $display("four-state:   u_host.read_response=%b cfg_rst_n=%b u_host.state=%b",
                   dut.u_host.read_response, dut.cfg_rst_n, dut.u_host.state);
-      6, 7: $display("four-state:   u_host.response=%b cfg_rst_n=%b u_host.state=%b",
-                     dut.u_host.response, dut.cfg_rst_n, dut.u_host.state);
-      default: $display("four-state:   scan_out is tied in the RTL");
+      default: $display("four-state:   u_host.response=%b cfg_rst_n=%b u_host.state=%b",
+                        dut.u_host.response, dut.cfg_rst_n, dut.u_host.state);
     endcase
 `endif
   endtask
@@ -271,10 +325,11 @@ module wpc_four_state_tb;
   always @(posedge clk_wr) begin
     if (wr_edges >= RESET_ACTED_EDGES) begin
       sample(0, 16'(drv_valid));
-      sample(8, scan_out);
       drv_data_checked[phase]++;
       if ($isunknown(drv_data))
         drv_data_unknown[phase]++;
+      if ($isunknown(scan_out))
+        scan_out_unknown[phase]++;
     end
     wr_edges++;
   end
@@ -308,6 +363,34 @@ module wpc_four_state_tb;
       $display("four-state: FAIL  %s", text);
     end
   endtask
+
+  // Expected error and accumulator word of one stream transition on a track
+  function automatic int stream_gain(input int track);
+    return GAIN_FIRST + GAIN_STEP * track;
+  endfunction
+
+  function automatic int trimmed(input int sample, input int gain);
+    return (sample * gain) >>> 6;
+  endfunction
+
+  function automatic int stream_error(input int track, input bit rising);
+    int error;
+    if (rising)
+      error = -(trimmed(32, stream_gain(track)) + trimmed(-64, stream_gain(track)));
+    else
+      error = trimmed(-20, stream_gain(track)) + trimmed(100, stream_gain(track));
+    if (error > CLAMP)
+      return CLAMP;
+    if (error < -CLAMP)
+      return -CLAMP;
+    return error;
+  endfunction
+
+  function automatic logic [31:0] stream_accumulator(input int track, input bit rising);
+    logic [23:0] sum;
+    sum = 24'(FIFO_DEPTH / 2 * stream_error(track, rising));
+    return {sum, 8'(FIFO_DEPTH / 2)};
+  endfunction
 
   // AXI write
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input string label);
@@ -348,6 +431,40 @@ module wpc_four_state_tb;
              $realtime, label, address, data, accepted, response);
     verdict(accepted && answered && response === OKAY,
             $sformatf("write of the %s completes with OKAY", label));
+  endtask
+
+  // AXI read that returns its data, judged by the caller
+  task automatic axi_fetch(input logic [15:0] address, output logic [31:0] data, output bit ok);
+    int  cycles;
+    bit  accepted;
+    bit  answered;
+    logic [1:0] response;
+
+    @(posedge clk_cfg);
+    #(INPUT_DELAY);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    accepted = 1'b0;
+    for (cycles = 0; cycles < TIMEOUT_CYCLES && !accepted; cycles++) begin
+      @(posedge clk_cfg);
+      accepted = s_axi_arready === 1'b1;
+    end
+    #(INPUT_DELAY);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 'x;
+    s_axi_rready = 1'b1;
+    answered = 1'b0;
+    response = 'x;
+    data = 'x;
+    for (cycles = 0; cycles < TIMEOUT_CYCLES && accepted && !answered; cycles++) begin
+      @(posedge clk_cfg);
+      answered = s_axi_rvalid === 1'b1;
+      response = s_axi_rresp;
+      data = s_axi_rdata;
+    end
+    #(INPUT_DELAY);
+    s_axi_rready = 1'b0;
+    ok = accepted && answered && response === OKAY;
   endtask
 
   // AXI read
@@ -398,6 +515,64 @@ module wpc_four_state_tb;
     end
   endtask
 
+  // Send gain and clamp to clk_rww, and read their effect and the drop counts back
+  // A new set count starts a sweep, which reads no FIFO, so each FIFO keeps the first eight
+  // measurements of the stream and counts the rest as drops. When the sweep ends, the eight
+  // are accumulated into zeroed words, four per tag.
+  task automatic cross_values();
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit          ok;
+    int          cycles;
+    bit          rising;
+    logic [15:0] address;
+
+    axi_write(CTRL_ADDRESS, CTRL_ADAPT, "register CTRL");
+    for (int t = 0; t < TRACKS; t++)
+      axi_write(16'(GAIN_ADDRESS + 4 * t), 32'(stream_gain(t)), $sformatf("register GAIN[%0d]", t));
+    axi_write(CLAMP_ADDRESS, 32'(CLAMP), "register CLAMP");
+    repeat (64) @(posedge clk_rww);
+
+    $display("four-state: %0t: read-back stream of %0d samples, %0d measurements per track",
+             $realtime, STREAM_SAMPLES, MEASURED);
+    stream_index = 0;
+    stream_on = 1'b1;
+    wait (stream_index == STREAM_SAMPLES);
+    repeat (64) @(posedge clk_rww);
+
+    // Drop counts, read while the sweep still runs
+    for (int t = 0; t < TRACKS; t++) begin
+      axi_fetch(16'(DROPS_ADDRESS + 4 * t), data, ok);
+      $display("four-state: %0t: read register DROPS[%0d] = 0x%h", $realtime, t, data);
+      verdict(ok && data === 32'(MEASURED - FIFO_DEPTH),
+              $sformatf("DROPS[%0d] crosses from clk_rww as %0d", t, MEASURED - FIFO_DEPTH));
+    end
+
+    // Wait for the sweep to end and the FIFOs to drain
+    ok = 1'b0;
+    for (cycles = 0; cycles < SWEEP_TIMEOUT_CYCLES && !ok; cycles += 8) begin
+      axi_fetch(STATUS_ADDRESS, data, ok);
+      ok = ok && data[0] === 1'b0;
+      repeat (4) @(posedge clk_cfg);
+    end
+    verdict(ok, "the sweep of the new set count ends");
+    repeat (64) @(posedge clk_wr);
+
+    // Gain and clamp as the measurements used them
+    for (int t = 0; t < TRACKS; t++)
+      for (int r = 0; r < 2; r++) begin
+        rising = r == 1;
+        address = 16'(SRAM_ADDRESS + SRAM_STRIDE * t + 4 * (256 + (rising ? RISING_TAG : FALLING_TAG)));
+        expected = stream_accumulator(t, rising);
+        axi_fetch(address, data, ok);
+        $display("four-state: %0t: read track %0d accumulator %h = 0x%h, expected 0x%h", $realtime, t,
+                 rising ? RISING_TAG : FALLING_TAG, data, expected);
+        verdict(ok && data === expected,
+                $sformatf("track %0d accumulator %h shows gain %0d and clamp %0d", t,
+                          rising ? RISING_TAG : FALLING_TAG, stream_gain(t), CLAMP));
+      end
+  endtask
+
   // Sequence
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -419,8 +594,8 @@ module wpc_four_state_tb;
     axi_write(TRACK_ADDRESS, TRACK_DATA, $sformatf("track %0d word 42", TRACKS - 1));
     axi_read(TRACK_ADDRESS, TRACK_DATA, 1'b1, $sformatf("track %0d word 42", TRACKS - 1));
 
-    // Read a drop counter, which crosses from clk_rww, and report its data
-    axi_read(DROPS_ADDRESS, 32'd0, 1'b0, "register DROPS[0]");
+    // Gain, clamp and drop counts across clk_rww
+    cross_values();
     repeat (DRAIN_CYCLES) @(posedge clk_cfg);
 
     // Judge every control output in every phase
@@ -433,9 +608,13 @@ module wpc_four_state_tb;
     end
 
     // Report the data outputs without judging them
+    // In functional mode scan_out shows the last flip-flop of each chain, which in a netlist with
+    // scan can be a data register that nothing has written since power-up.
     for (int p = 0; p < PHASES; p++) begin
       $display("four-state: note  drv_data      known in %0d of %0d cycles of the %s phase",
                drv_data_checked[p] - drv_data_unknown[p], drv_data_checked[p], phase_name(p));
+      $display("four-state: note  scan_out      known in %0d of %0d cycles of the %s phase",
+               drv_data_checked[p] - scan_out_unknown[p], drv_data_checked[p], phase_name(p));
       $display("four-state: note  s_axi_rdata   known in %0d of %0d cycles of the %s phase",
                rdata_checked[p] - rdata_unknown[p], rdata_checked[p], phase_name(p));
     end

@@ -122,14 +122,22 @@ word, measurement, accumulator and register against the reference model in twelv
 passes on the RTL from 301 random start states, and sign-off's `gatesim` passes it on the
 synthesized and the final netlist at seven tracks from three random starts and from all ones
 (run 006).
-Mutant survivors of the last draw:
+In the last draw (`signoff run signoff/wpc.toml --only lock,design,bench,coverage,mutants,faults`)
+the bench catches 29 of 30 mutants and 20 of 20 in control logic.
 
-- `wpc_host` line 193, the write-address state when the write handshake is not taken: the
-  mutant only changes `write_response` in a state where that register is always 0, and the
-  equivalence prover stopped at its conflict limit before proving it.
-- `wpc_meas_fifo` line 92, the flush flag clearing while the write side is still restarting:
-  at the ports it only lengthens the flush after a clk_rww reset, within the 32-cycle bound.
-  The FIFO stress test (`make fifo_stress`) catches it, but sign-off's bench sees only ports.
+- `wpc_host` line 193, the write-address state, survives: the mutant makes `write_response` take the
+  update of the response state while the host waits in WRITE_ADDRESS, where that register is
+  always 0, so it changes no output. Sign-off's prover stops at its conflict limit on the whole
+  design. `tests/mutants/host_write_state.sh` proves the host interface and this mutant equal
+  at every output in every cycle with SymbiYosys (`abc pdr`, from a start of zeros, every input
+  free), in a few seconds. With `--differing` the script plants a mutant that sets
+  `write_response` there instead, and the proof fails with a counterexample.
+- `wpc_meas_fifo` line 92, the flush flag clearing while the write side is still in reset,
+  survived the draw before and is now caught by the run `rww_stop`. There clk_wr stops after the read side has acknowledged the
+  flush of a clk_rww reset, and the reset ends while clk_wr is still stopped. The write side
+  must lower its flag when its reset ends, so the FIFO takes eight measurements and counts the
+  rest as drops before clk_wr runs again. The mutant lowers the flag during the reset, raises it
+  again and then waits for clk_wr, so nothing is taken or counted.
 
 The second draw of the reset run (`+test=resets_shift`) ends with a shift session: the
 functional clocks stop, every reset port is asserted and clk_scan pulses eight times. Each
@@ -145,17 +153,32 @@ ratios and checks every delivered word and flush. It passes on the RTL and fails
 a flag synchronizer of three or four stages and with a block on a registered copy of the flag
 (DR-29).
 
-Faults planted in copies of the design that the bench did not catch:
+Faults planted in copies of the design stand in `tests/faults/` and in the `[[fault]]` entries of
+`signoff/wpc.toml`, and sign-off's `faults` check shows each one caught in the same run:
 
-- The lookup bypass removed entirely: the kit's SRAM model returns the old or the new word at a
-  same-edge collision, never an undefined one, so no simulation shows the fault. A bypass that
-  returns a half-merged word is caught.
-- The FIFO write side without its reset, and gain and clamp not sent again after a clk_rww
-  reset: neither changed what the design did in the zero-delay runs.
+| Fault | Caught by |
+|---|---|
+| Lookup bypass left out | run `collide` (also `workload` and `setcount`), through the bench's SRAM model |
+| A clk_rww reset no longer flushes the FIFO's write side | run `lock`: the FIFOs are filled during a sweep, which reads none of them, and clk_rww is reset before the sweep ends |
+| clk_rww no longer asks for gain and clamp after its own reset | run `resets`: a clk_rww reset of two cycles falls between two clk_cfg edges, with gain and clamp away from their reset values |
 
-Weakness found by the four-state simulation of the netlist: the request and acknowledge
-registers of the gain and drop-count handshakes have no reset, so their loop stays unknown in
-a four-state simulation, and gain, clamp and drop counts never cross there. In silicon the
-flip-flops power up at 0 or 1 and the loop settles during reset, and the two-state bench runs
-from random starts pass. Control outputs stay known. The four-state run in CI simulates the
-RTL, where Icarus takes an unknown condition as false and hides this.
+The kit's SRAM model returns the old or the new word when the read-write port writes the word
+that the read port reads at the same edge, so with it no simulation shows a missing bypass. The
+bench therefore uses its own model of the macro (`tb/wpc_sram_model.sv`), which returns an
+unknown word there and is otherwise timed as the kit's. The two-state simulators give that word
+the value of their start setting, 0 in the RTL runs. The four-state simulation still uses the
+kit's model. Copies with the FIFO's write side entirely without its reset, or with gain and
+clamp never sent again after a clk_rww reset, were already caught by the runs `lock` and
+`resets`.
+
+The four-state simulation runs on the RTL (`make four_state`, in CI) and on a netlist
+(`make four_state_netlist`, the final netlist unless `FOUR_STATE_NETLIST` names another). After
+the resets it checks that every control output stays known, and it sends gain, clamp and drop
+counts across clk_rww and reads them back: `DROPS[t]` must read 8 on every track, and the
+accumulators must show the errors that the written gain and clamp give. The request and
+acknowledge registers of the two handshakes had no reset, so their loop stayed unknown there,
+and the specification's section on resets now gives the reset of each side. The RTL and its
+netlist from `make synth` pass all 59 checks. The routed netlist of run 006, made before that change,
+fails 21 of them: every `DROPS[t]` and every accumulator sum reads unknown. Its control outputs
+stay known. `scan_out` is only reported, because in functional mode it shows the last
+flip-flop of each chain, which can be a data register that nothing has written.
