@@ -45,7 +45,7 @@ endef
 
 .PHONY: all synth views floorplan pdn scan global_place detail_place place timing image \
 	cts global_route detail_route final gds handoff clock_report outline signoff \
-	checks check ci four_state four_state_netlist fifo_stress model_check scan_stitch scan_shift capture_pulse clean FORCE
+	checks check ci power_sources four_state four_state_netlist fifo_stress model_check scan_stitch scan_shift capture_pulse clean FORCE
 
 all: gds checks check scan_shift capture_pulse timing image handoff
 
@@ -204,27 +204,93 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sum
 
 gds: $(BUILD)/final.gds
 
-# Hand-off views: GDS, abstract LEF, netlist, and Liberty and SPEF at each corner
+# Hand-off views: GDS, abstract LEF, netlists, SDC of each mode, and Liberty and SPEF at each
+# corner, with the checks of the abstract, the SDC and the Liberty
+# HANDOFF_ODB and HANDOFF_GDS can name another routed database and its GDS, and
+# HANDOFF_SPEF_DIR a folder of SPEF files named by corner, which are then taken in place of
+# the extraction.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_ODB ?= $(BUILD)/final.odb
+HANDOFF_GDS ?= $(BUILD)/final.gds
+HANDOFF_SPEF_DIR ?=
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift capture
+HANDOFF_REPORTS := $(REPORTS)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+VIEWS := VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(HANDOFF_WORK) $(OPENROAD) flow/views.tcl
+PORTS := PORTS_ODB=$(HANDOFF_ODB) $(OPENROAD) scripts/handoff_ports.tcl
 
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
-	$(call run,views,VIEWS_ODB=$(BUILD)/final.odb VIEWS_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v $(HANDOFF)/$(DESIGN)_scan_chains.txt &: \
+		$(HANDOFF_ODB) flow/views.tcl
+	$(call run,views,VIEWS_STEP=abstract $(VIEWS))
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
-	$(call run,views_$*,VIEWS_ODB=$(BUILD)/final.odb VIEWS_DIR=$(HANDOFF) VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl)
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_ODB) flow/views.tcl
+	$(call run,views_spef_$*,VIEWS_STEP=parasitics VIEWS_CORNER=$* \
+		VIEWS_SPEF=$(if $(HANDOFF_SPEF_DIR),$(HANDOFF_SPEF_DIR)/$*.spef) $(VIEWS))
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_ODB) $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func_%.sdc \
+		$(SRAM_LIB) flow/views.tcl
+	$(call run,views_lib_$*,VIEWS_STEP=timing VIEWS_CORNER=$* $(VIEWS))
+
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/sdc.txt: $(SDC_FILES)
-	@mkdir -p $(@D)
-	cp $(SDC_FILES) $(HANDOFF)/
-	ls $(SDC_FILES) > $@
+# SDC of one mode at one corner, and its port slacks against the block's own constraints
+define handoff_sdc
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF_ODB) $(HANDOFF)/$(DESIGN)_$(2).spef $(SDC_FILES) $(SRAM_LIB) \
+		flow/views.tcl
+	$$(call run,views_sdc_$(1)_$(2),VIEWS_STEP=constraints VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(VIEWS))
 
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/sdc.txt \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+$(HANDOFF_REPORTS)/sdc_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc scripts/handoff_ports.tcl \
+		scripts/check_sdc_slacks.py
+	$$(call run,ports_block_$(1)_$(2),PORTS_KIND=slacks PORTS_CORNER=$(2) \
+		PORTS_SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef PORTS_SDC=constraints/$(DESIGN)_$(1).sdc \
+		PORTS_OUT=$(HANDOFF_REPORTS)/ports_$(1)_$(2)_block.tsv $$(PORTS))
+	$$(call run,ports_handoff_$(1)_$(2),PORTS_KIND=slacks PORTS_CORNER=$(2) \
+		PORTS_SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef PORTS_SDC=$$< \
+		PORTS_OUT=$(HANDOFF_REPORTS)/ports_$(1)_$(2)_handoff.tsv $$(PORTS))
+	python3 scripts/check_sdc_slacks.py --label "$(1) $(2)" $(HANDOFF_REPORTS)/ports_$(1)_$(2)_block.tsv \
+		$(HANDOFF_REPORTS)/ports_$(1)_$(2)_handoff.tsv | tee $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# Liberty arcs against the flat block's own timing at the corner
+$(HANDOFF_REPORTS)/liberty_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(SDC_FILES) \
+		scripts/handoff_ports.tcl scripts/check_liberty.py
+	$(call run,ports_arcs_$*,PORTS_KIND=arcs PORTS_CORNER=$* PORTS_SPEF=$(HANDOFF)/$(DESIGN)_$*.spef \
+		PORTS_SDC=constraints/$(DESIGN)_func.sdc PORTS_SLEWS=$(HANDOFF_WORK)/$(DESIGN)_func_$*_slews.sdc \
+		PORTS_OUT=$(HANDOFF_REPORTS)/arcs_$*.tsv $(PORTS))
+	python3 scripts/check_liberty.py $< $(HANDOFF_REPORTS)/arcs_$*.tsv | tee $@
+
+# Abstract against the interface's pin edges, the notch and the supply straps
+$(HANDOFF_REPORTS)/lef.txt: $(HANDOFF)/$(DESIGN).lef scripts/check_lef.py flow/settings.mk
+	@mkdir -p $(@D)
+	python3 scripts/check_lef.py --notch-width $(FLOOR_NOTCH_WIDTH) --notch-height $(FLOOR_NOTCH_HEIGHT) \
+		--table $(HANDOFF_REPORTS)/pins.rst $< | tee $@
+
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v \
+	$(HANDOFF)/$(DESIGN)_scan_chains.txt \
+	$(HANDOFF_REPORTS)/lef.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).lib \
+		$(HANDOFF_REPORTS)/liberty_$(corner).txt) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/sdc_$(mode)_$(corner).txt))
+
+# Abstract trial: a small top places, routes and times the block from its LEF and Liberty
+TRIAL := $(BUILD)/abstract_trial
+TRIAL_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: abstract_trial
+
+$(TRIAL)/report.txt: $(HANDOFF)/$(DESIGN).lef scripts/abstract_trial.tcl \
+	$(foreach corner,$(TRIAL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF_REPORTS)/sdc_func_$(corner).txt)
+	$(call run,abstract_trial,TRIAL_DIR=$(TRIAL) TRIAL_LEF=$(HANDOFF)/$(DESIGN).lef TRIAL_VIEWS=$(HANDOFF) \
+		TRIAL_PORTS=$(HANDOFF_REPORTS) TRIAL_CORNERS="$(TRIAL_CORNERS)" $(OPENROAD) scripts/abstract_trial.tcl)
+	grep '^abstract_trial: ' $(LOGS)/abstract_trial.log > $@
+	grep -q '^abstract_trial: PASS' $@
+
+abstract_trial: $(TRIAL)/report.txt
 
 # Clock insertion delay and skew at every corner
 CLOCK_ODB ?= $(BUILD)/final.odb
@@ -233,6 +299,10 @@ $(REPORTS)/clock_report.txt: $(CLOCK_ODB) scripts/clock_report.tcl $(SDC_FILES)
 	$(call run,clock_report,CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl)
 
 clock_report: $(REPORTS)/clock_report.txt
+
+# Supply feed points of the IR-drop check, from the power grid
+power_sources: $(BUILD)/pdn.odb scripts/power_sources.tcl
+	POWER_ODB=$(BUILD)/pdn.odb $(OPENROAD) scripts/power_sources.tcl
 
 # Routed area and the outline that the utilization gives
 $(REPORTS)/outline.txt: $(BUILD)/final.odb scripts/outline.tcl flow/settings.mk

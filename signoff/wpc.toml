@@ -1,6 +1,6 @@
 # Sign-off configuration of wpc
 
-include = "signoff/wpc.limits.toml"
+include = ["signoff/wpc.limits.toml", "signoff/wpc_power.toml"]
 design = "design.json"
 
 # clk_cfg is clk_wr divided by two at the source, with a fixed phase
