@@ -48,8 +48,9 @@ proc make_cell {master_name name x y} {
   return $inst
 }
 
+# Name a net after the cell that drives it, since a wire may not share an instance's name
 proc make_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block "${name}_clock"]
   if {$net eq "NULL"} {
     error "clock_tree: could not create net $name"
   }
