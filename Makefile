@@ -22,7 +22,7 @@ TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version 2>/dev/null)
 
 # Settings that every stage reads, and those of each stage by prefix
 SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
-COMMON_SETTINGS := $(filter-out SYNTH_% FLOOR_% PDN_% SCAN_% STITCH_% PLACE_% LEGAL_% TIMING_% CTS_% ROUTE_%,$(SETTINGS))
+COMMON_SETTINGS := $(filter-out SYNTH_% FLOOR_% PDN_% SCAN_% STITCH_% PLACE_% LEGAL_% TIMING_% CTS_% ROUTE_% ECO_%,$(SETTINGS))
 stage_settings = $(foreach name,$(COMMON_SETTINGS) $(filter $(addsuffix _%,$(1)),$(SETTINGS)),$(name)=$($(name)))
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings changes, so a fresh
@@ -185,8 +185,28 @@ $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sum
 
 detail_route: $(BUILD)/detail_route.odb
 
+# ECO on the routed database
+# Each corner is extracted in a session of its own, and the ECO repairs slew and shift hold on
+# those parasitics and routes its changes.
+ECO_DIR := $(BUILD)/eco
+ECO_EXTRACT = VIEWS_STEP=parasitics VIEWS_ODB=$(BUILD)/detail_route.odb VIEWS_DIR=$(ECO_DIR) \
+	$(OPENROAD) flow/views.tcl
+
+.PHONY: eco
+
+$(STAMPS)/eco.sum: $(BUILD)/detail_route.odb $(SDC_FILES) flow/eco.tcl flow/views.tcl flow/corners.tcl \
+		flow/legalize.tcl FORCE
+	$(call stamp,CTS PLACE ROUTE LEGAL ECO)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sum
+	$(call run,eco_spef_slow,VIEWS_CORNER=$(SLOW_CORNER) $(ECO_EXTRACT))
+	$(call run,eco_spef_fast,VIEWS_CORNER=$(CTS_FAST_CORNER) $(ECO_EXTRACT))
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+eco: $(BUILD)/eco.odb
+
 # Filler cells and the final database, DEF and netlist
-$(STAMPS)/final.sum: $(BUILD)/detail_route.odb $(SDC_FILES) flow/final.tcl flow/constraints.tcl \
+$(STAMPS)/final.sum: $(BUILD)/eco.odb $(SDC_FILES) flow/final.tcl flow/constraints.tcl \
 		flow/corners.tcl FORCE
 	$(call stamp,CTS ROUTE)
 

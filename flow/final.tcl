@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_DIR)
 set reports [file join $build reports]
-read_db [file join $build detail_route.odb]
+read_db [file join $build eco.odb]
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl

@@ -158,3 +158,11 @@ export ROUTE_ANTENNA_ROUNDS := 3
 export ROUTE_ANTENNA_MARGIN := 10
 export ROUTE_END_ITERATION := 64
 export ROUTE_FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# ECO after detailed routing
+# Slew repair aims this many percent below the limit, because its new wires are estimated
+export ECO_SLEW_MARGIN := 10
+export ECO_SLEW_ROUNDS := 4
+export ECO_BUFFER := sky130_fd_sc_hd__buf_8
+export ECO_HOLD_MARGIN := 0.05
+export ECO_HOLD_CELL := sky130_fd_sc_hd__dlygate4sd3_1

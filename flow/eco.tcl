@@ -1,0 +1,401 @@
+# ECO of the routed wpc
+
+set build $::env(BUILD_DIR)
+set reports [file join $build reports]
+set eco [file join $build eco]
+file mkdir $reports $eco
+read_db [file join $build detail_route.odb]
+source flow/corners.tcl
+set ::clock_tree_built 1
+source flow/legalize.tcl
+source $::env(RC_TCL)
+set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
+foreach layer {met1 met2 met3 met4} adjustment $::env(PLACE_LAYER_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Read the extracted wires at the slow and fast corners
+# The SPEF files come from the routed database in sessions of their own, because extraction
+# reorders the wires of every net and the router then rejects them. The placement estimate
+# comes first, so that nets which the ECO makes or changes get one.
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} name [list $::env(SLOW_CORNER) $::env(CTS_FAST_CORNER)] {
+    read_spef -corner $corner [file join $::eco $::env(DESIGN)_$name.spef]
+  }
+}
+read_parasitics
+
+# Worst slack of each corner, and the pins over the slew and load limits
+proc report_eco {mode tag} {
+  foreach corner {slow fast} {
+    set figures {}
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 \
+        -sort_by_slack] 0]
+      lappend figures [format %.3f [sta::time_sta_ui [$path slack]]] [get_full_name [$path pin]]
+    }
+    puts [format "eco: %s %s, %s: setup %s ns at %s, hold %s ns at %s" $mode $tag $corner {*}$figures]
+  }
+  foreach check {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators -digits 3
+    set text [sta::redirect_string_end]
+    puts "eco: $mode $tag, $check: [regexp -all {VIOLATED} $text] pins over"
+  }
+}
+
+# Read the functional constraints
+# The SDC measures the mean clock arrivals for its port budgets as it is read, so it follows
+# the parasitics.
+read_sdc constraints/wpc_func.sdc
+set_propagated_clock [all_clocks]
+report_eco func before
+
+# Open the database for changes
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set touched_nets {}
+
+# Pins over a slew, grouped by the driver of their net
+proc slew_nets {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3 -no_line_splits
+  set text [sta::redirect_string_end]
+  set_max_transition 0.75 [current_design]
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+    set net [get_nets -of_objects [get_pins $name]]
+    if {$net in {"" NULL}} {
+      puts "eco: $name over [format %.3f $limit] ns has no net"
+      continue
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+# Driver pin of a net
+proc driver_of {net} {
+  lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0
+}
+
+# Value of a driver that only ties, buffers and inverters feed, or an empty string
+proc tied_value {pin} {
+  set invert 0
+  while {$pin ne "" && ![$pin is_top_level_port]} {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {$master eq $::env(TIE_CELL)} {
+      return [expr {([get_property $pin lib_pin_name] eq "HI") ^ $invert}]
+    }
+    set cell [get_lib_cells -of_objects $inst]
+    if {[$cell is_inverter]} {
+      set invert [expr {!$invert}]
+    } elseif {![$cell is_buffer]} {
+      return ""
+    }
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set pin [driver_of [get_full_name [get_nets -of_objects $input]]]
+  }
+  return ""
+}
+
+# Delete a cell that drives nothing, and then the cells that only it loaded
+proc remove_unloaded {inst} {
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    set net [get_nets -of_objects $output]
+    if {$net ni {"" NULL} && [llength [get_pins -of_objects $net -filter "direction == input"]]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -of_objects $pin]
+    if {$net ni {"" NULL}} {
+      lappend inputs [get_full_name $net]
+    }
+  }
+  puts "eco: removing [get_full_name $inst], which drives nothing"
+  delete_instance $inst
+  foreach name $inputs {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    if {![llength [get_pins -quiet -of_objects $net]]} {
+      delete_net $net
+      continue
+    }
+    lappend ::touched_nets $name
+    set driver [driver_of $name]
+    if {$driver ne ""} {
+      remove_unloaded [get_cells -of_objects $driver]
+    }
+  }
+}
+
+# Tie every load of a constant net on its own tie cell, placed beside the load
+# The resizer leaves constant nets alone, while sign-off times their slew. Antenna diodes on
+# the net go with it.
+set ties 0
+proc tie_loads {name value} {
+  set driver [driver_of $name]
+  set port [expr {$value ? "HI" : "LO"}]
+  foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set inst [get_cells -of_objects $load]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      delete_instance $inst
+      continue
+    }
+    set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(TIE_CELL)] \
+      eco_tie_[incr ::ties]]
+    set net [odb::dbNet_create $::block eco_tie_net_$::ties]
+    set db_load [sta::sta_to_db_pin $load]
+    $db_load disconnect
+    $db_load connect $net
+    [$tie findITerm $port] connect $net
+    lassign [$db_load getAvgXY] found x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    puts "eco: tied [get_full_name $load] to $port of [$tie getName]"
+  }
+  remove_unloaded [get_cells -of_objects $driver]
+}
+
+# Whether a name matches any of the patterns
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Next larger data cell of the same function, and for a clock buffer or inverter the data
+# cell of the same drive
+proc larger_cell {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} {
+    return ""
+  }
+  if {[matches $::env(DATA_DONT_USE) $master]} {
+    regsub {__clk(buf|inv)$} $base {__\1} base
+    incr drive -1
+  }
+  set skipped [concat $::env(DONT_USE_CELLS) $::env(DATA_DONT_USE)]
+  set best ""
+  foreach cell [get_lib_cells */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp {_(\d+)$} $name -> size] || $size <= $drive || [matches $skipped $name]} continue
+    if {$best eq "" || $size < $best_size} {
+      set best $name
+      set best_size $size
+    }
+  }
+  return $best
+}
+
+# Split a net whose driver is at its largest: a repeater halfway to a single load, or a
+# buffer for the farther half of several loads
+set splits 0
+proc split_net {name} {
+  set driver [driver_of $name]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y [get_full_name $load]]
+  }
+  set loads [lsort -real -index 0 $loads]
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] distance x y
+    set x [expr {($x + $x0) / 2}]
+    set y [expr {($y + $y0) / 2}]
+    set far $loads
+  } else {
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+  }
+  set dbu [$::block getDefUnits]
+  incr ::splits
+  set net [expr {[llength $far] > 1 ? [list -net $name] : {}}]
+  insert_buffer {*}$net -load_pins [lmap load $far {lindex $load 3}] \
+    -buffer_cell $::env(ECO_BUFFER) -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name eco_slew_$::splits -net_name eco_slew_net_$::splits
+  puts "eco: buffered [llength $far] of [llength $loads] loads of $name"
+}
+
+# Repair the slew of data nets on the extracted wires
+# Constant nets are tied locally and data drivers take the next larger data cell. Clock nets
+# are left alone, because a larger or second driver moves their sinks.
+set target [expr {0.75 * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set_dont_use $::env(DATA_DONT_USE)
+for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
+  set nets [slew_nets $target]
+  puts "eco: slew round $round, [llength $nets] nets over [format %.3f $target] ns"
+  set changes 0
+  foreach name $nets {
+    if {[get_nets -quiet $name] eq ""} continue
+    set driver [driver_of $name]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      puts "eco: $name has no cell driver, left"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set value [tied_value $driver]
+    if {$value ne ""} {
+      tie_loads $name $value
+      incr changes
+      continue
+    }
+    if {[sta::is_clock $driver]} {
+      puts "eco: clock net $name left to the tree"
+      continue
+    }
+    set master [get_property $inst ref_name]
+    set larger [larger_cell $master]
+    if {$larger ne ""} {
+      puts "eco: resized [get_full_name $inst] from $master to $larger"
+      replace_cell $inst $larger
+      lappend touched_nets $name
+      incr changes
+    }
+  }
+  if {!$changes} {
+    break
+  }
+}
+
+# Split the data nets whose drivers are at their largest
+# Those edits go through the resizer, which refuses to start while other edits are waiting
+# for parasitics, so the estimate and the extracted wires are read again first.
+read_parasitics
+foreach name [slew_nets $target] {
+  set driver [driver_of $name]
+  if {$driver eq "" || [$driver is_top_level_port] || [sta::is_clock $driver]} continue
+  split_net $name
+  lappend touched_nets $name
+}
+report_eco func "after slew repair"
+
+# Repair functional hold
+# Extraction left a few clk_wr to clk_cfg paths short of hold at ff that global route's
+# estimate had passed.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_eco func "after hold repair"
+
+# Read the shift constraints over the functional ones
+# The functional SDC bounds the scan ports and drops their hold checks, and those exceptions
+# outlast the new SDC, so they are removed. Shift timing then equals that of the shift SDC
+# alone.
+read_sdc constraints/wpc_shift.sdc
+set_propagated_clock [all_clocks]
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+report_eco shift before
+
+# Repair shift hold
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Delay the endpoints that the repair left
+set delays 0
+set ends {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_full_name [$path pin]]
+    if {[dict exists $ends $pin]} continue
+    dict set ends $pin 1
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+      -buffer_name eco_hold_[incr delays] -net_name eco_hold_net_$delays
+    puts "eco: delayed $pin, [format %.3f [sta::time_sta_ui [$path slack]]] ns at the $corner corner"
+  }
+}
+report_eco shift "after hold repair"
+
+# Legalize the new and resized cells around the others
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: legalizing [llength $changed] new and resized cells"
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Pad the moving cells only, because some fixed neighbours already sit closer than the padding
+foreach inst $changed {
+  set sites [expr {[[$inst getMaster] getName] eq $::env(TIE_CELL) ? 1 : $::env(PLACE_PAD)}]
+  set_placement_padding -instances [get_cells [$inst getName]] -left $sites -right $sites
+}
+legalize
+foreach inst $changed {
+  set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# Drop the wires of nets whose pins changed or moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lsearch -exact $changed $inst] < 0 && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched_nets [$net getName]
+    }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file [file join $reports global_route_eco.rpt]
+
+# Route the changes
+detailed_route \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -output_drc [file join $reports eco_drc.rpt] \
+  -verbose 1
+
+# Repair the antennas of the new wires
+for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  puts "eco: antenna repair, round $round"
+  repair_antennas $::env(ROUTE_DIODE_CELL) -iterations $::env(ROUTE_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  check_placement -verbose
+  global_connect
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -output_drc [file join $reports eco_drc.rpt] \
+    -verbose 1
+}
+check_antennas -report_file [file join $reports eco_antenna.rpt]
+
+write_db [file join $build eco.odb]
+puts "eco: wrote [file join $build eco.odb]"
