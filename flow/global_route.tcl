@@ -82,6 +82,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 read_sdc constraints/wpc_shift.sdc
 set_propagated_clock [all_clocks]
+
+# Drop the functional SDC's exceptions on the scan ports, which outlast the shift SDC. Read
+# with them, the scan inputs showed +0.21 ns of shift hold at ss where the shift SDC alone
+# gives -0.31 ns.
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 puts "global_route: shift hold before repair"
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
