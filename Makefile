@@ -312,17 +312,26 @@ $(TRIAL)/report.txt: $(HANDOFF)/$(DESIGN).lef scripts/abstract_trial.tcl \
 
 abstract_trial: $(TRIAL)/report.txt
 
-# Clock insertion delay and skew at every corner
+# Clock insertion delay and skew at every corner, on the extracted layout
+# CLOCK_SPEF=none takes the placement estimate, for a tree database before routing.
 CLOCK_ODB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(HANDOFF)/$(DESIGN)_{corner}.spef
+CLOCK_SPEF_FILES := $(if $(filter none,$(CLOCK_SPEF)),,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(subst {corner},$(corner),$(CLOCK_SPEF))))
 
-$(REPORTS)/clock_report.txt: $(CLOCK_ODB) scripts/clock_report.tcl $(SDC_FILES)
-	$(call run,clock_report,CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl)
+$(REPORTS)/clock_report.txt: $(CLOCK_ODB) scripts/clock_report.tcl $(SDC_FILES) $(CLOCK_SPEF_FILES)
+	$(call run,clock_report,CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_REPORT=$@ \
+		$(OPENROAD) scripts/clock_report.tcl)
 
 clock_report: $(REPORTS)/clock_report.txt
 
 # Supply feed points of the IR-drop check, from the power grid
+# The committed copy is checked against a fresh one in the whole sign-off run ([[rebuilt]]).
 power_sources: $(BUILD)/pdn.odb scripts/power_sources.tcl
 	POWER_ODB=$(BUILD)/pdn.odb $(OPENROAD) scripts/power_sources.tcl
+
+$(BUILD)/wpc_power.toml: $(BUILD)/pdn.odb scripts/power_sources.tcl
+	$(call run,power_sources,POWER_ODB=$(BUILD)/pdn.odb POWER_TOML=$@ $(OPENROAD) scripts/power_sources.tcl)
 
 # Routed area and the outline that the utilization gives
 $(REPORTS)/outline.txt: $(BUILD)/final.odb scripts/outline.tcl flow/settings.mk
@@ -332,16 +341,19 @@ outline: $(REPORTS)/outline.txt
 
 # Whole sign-off of the routed design, and the project's own scripts
 # Every script runs even when one before it fails, and the target fails if any did.
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/wpc_power.toml
 	@failed=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/wpc || failed=1; \
 	$(MAKE) scan_shift || failed=1; \
 	$(MAKE) capture_pulse || failed=1; \
+	$(MAKE) handoff || failed=1; \
 	$(MAKE) clock_report || failed=1; \
 	$(MAKE) outline || failed=1; \
+	$(MAKE) abstract_trial || failed=1; \
 	scripts/four_state_sim.sh || failed=1; \
+	$(MAKE) four_state_netlist || failed=1; \
 	scripts/fifo_stress.sh || failed=1; \
-	$(MAKE) handoff || failed=1; \
+	tests/mutants/host_write_state.sh || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: at least one check failed"; exit 1; fi
 
 # Timing and congestion at placement

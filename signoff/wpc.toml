@@ -138,6 +138,11 @@ from = ["u_host/*", "u_wr_control/*"]
 modes = ["capture"]
 reason = "In capture the cfg domain sits on clk_scan, which the tester holds, so its registers do not change while clk_wr and clk_rww pulse and nothing they launch is taken there."
 
+# Supply feed points, generated from the power grid
+[[rebuilt]]
+committed = "signoff/wpc_power.toml"
+built = "build/wpc/wpc_power.toml"
+
 # Faults planted in copies of the design, each with the bench run that catches it
 [[fault]]
 patch = "tests/faults/lookup_bypass_removed.patch"
