@@ -45,7 +45,7 @@ endef
 
 .PHONY: all synth views floorplan pdn scan global_place detail_place place timing image \
 	cts global_route detail_route final gds handoff clock_report outline signoff \
-	checks check ci power_sources four_state four_state_netlist fifo_stress model_check scan_stitch scan_shift capture_pulse clean FORCE
+	checks check ci power_sources four_state four_state_netlist fifo_stress model_check scan_stitch scan_shift capture_pulse capture_pulse_sdf clean FORCE
 
 all: gds checks check scan_shift capture_pulse timing image handoff
 
@@ -144,6 +144,26 @@ $(REPORTS)/capture_pulse.txt: $(CAPTURE_NETLIST) scripts/capture_pulse_sim.sh sc
 	grep '^capture_pulse: ' $(LOGS)/capture_pulse.log > $@
 
 capture_pulse: $(REPORTS)/capture_pulse.txt
+
+# Capture pulse simulation with the clock network delays at the slow and fast corners
+# CAPTURE_ODB names the routed database of the netlist and CAPTURE_SPEF its extracted
+# parasitics, with {corner} for the corner's name.
+CAPTURE_ODB ?= $(BUILD)/final.odb
+CAPTURE_SPEF ?= $(BUILD)/handoff/$(DESIGN)_{corner}.spef
+CAPTURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+$(BUILD)/capture_sdf/%.sdf: $(CAPTURE_ODB) $(subst {corner},%,$(CAPTURE_SPEF)) $(SRAM_LIB) $(SDC_FILES) \
+		scripts/capture_pulse_sdf.tcl
+	$(call run,capture_sdf_$*,SDF_CORNER=$* SDF_ODB=$(CAPTURE_ODB) SDF_SPEF=$(subst {corner},$*,$(CAPTURE_SPEF)) \
+		SDF_FILE=$@ $(OPENROAD) scripts/capture_pulse_sdf.tcl)
+
+$(REPORTS)/capture_pulse_%.txt: $(CAPTURE_NETLIST) $(BUILD)/capture_sdf/%.sdf scripts/capture_pulse_sim.sh \
+		scripts/capture_pulse_sim.sv
+	$(call run,capture_pulse_$*,scripts/capture_pulse_sim.sh $(CAPTURE_NETLIST) $(BUILD)/capture_sim_$* \
+		$(BUILD)/capture_sdf/$*.sdf)
+	grep '^capture_pulse: ' $(LOGS)/capture_pulse_$*.log > $@
+
+capture_pulse_sdf: $(foreach corner,$(CAPTURE_CORNERS),$(REPORTS)/capture_pulse_$(corner).txt)
 
 # Repair and detailed placement
 $(STAMPS)/detail_place.sum: $(BUILD)/scan_stitch.odb $(SDC_FILES) flow/detail_place.tcl \
@@ -346,6 +366,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/wpc_power.toml
 	$(SIGNOFF) --out $(BUILD)/signoff/wpc || failed=1; \
 	$(MAKE) scan_shift || failed=1; \
 	$(MAKE) capture_pulse || failed=1; \
+	$(MAKE) capture_pulse_sdf || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) clock_report || failed=1; \
 	$(MAKE) outline || failed=1; \

@@ -729,3 +729,58 @@ proportion to their flip-flops, so that the longest chain is as short as possibl
 domain, chain lengths differ by at most one flip-flop. The controllers and every stage of the
 reset synchronizers stay off the chains, and no chain ends on the first stage of a
 synchronizer.
+
+Capture pulses
+~~~~~~~~~~~~~~
+
+Each capture must give exactly two pulses at each controller output and leaf clock pin of
+clk_wr and clk_rww, and none in the cfg domain. A pulse is full-width when its high and low
+times are within 20 ps of a free-running pulse at the same pin and its rising edge follows the
+one before by the full period (12.121 ns on clk_wr, 12.004 ns on clk_rww) within 20 ps.
+``make capture_pulse`` checks this on the final netlist without delays, and
+``make capture_pulse_sdf`` with the delays of the clock networks from SDF at ss and ff, held
+within 10 ps of static timing. Both sweep 200 trigger phases.
+
+With the delays, every capture pulse equalled the free-running pulse at its pin, and all 200
+captures passed at both corners (run 008, on the database of run 006). The sources are 5.940
+ns high and 6.181 ns low on clk_wr and 5.882 ns and 6.122 ns on clk_rww.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Domain
+     - Pins
+     - Pulses a pin
+     - High (ns)
+     - Low (ns)
+   * - ss
+     - clk_wr
+     - controller output / 17 leaf pins
+     - 400
+     - 6.065 / 5.604 to 5.885
+     - 6.056 / 6.236 to 6.517
+   * - ss
+     - clk_rww
+     - controller output / 9 leaf pins
+     - 400
+     - 6.017 / 5.798 to 5.894
+     - 5.987 / 6.110 to 6.206
+   * - ff
+     - clk_wr
+     - controller output / 17 leaf pins
+     - 400
+     - 5.996 / 5.913 to 5.993
+     - 6.125 / 6.128 to 6.208
+   * - ff
+     - clk_rww
+     - controller output / 9 leaf pins
+     - 400
+     - 5.943 / 5.902 to 5.932
+     - 6.061 / 6.072 to 6.102
+   * - ss and ff
+     - cfg
+     - controller output / 2 leaf pins
+     - 0
+     -
+     -
