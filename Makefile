@@ -214,14 +214,15 @@ ECO_EXTRACT = VIEWS_STEP=parasitics VIEWS_ODB=$(BUILD)/detail_route.odb VIEWS_DI
 
 .PHONY: eco
 
-$(STAMPS)/eco.sum: $(BUILD)/detail_route.odb $(SDC_FILES) flow/eco.tcl flow/views.tcl flow/corners.tcl \
-		flow/legalize.tcl FORCE
+$(STAMPS)/eco.sum: $(BUILD)/detail_route.odb $(SDC_FILES) flow/eco.tcl flow/eco_antenna.tcl flow/views.tcl \
+		flow/corners.tcl flow/legalize.tcl FORCE
 	$(call stamp,CTS PLACE ROUTE LEGAL ECO)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.sum
 	$(call run,eco_spef_slow,VIEWS_CORNER=$(SLOW_CORNER) $(ECO_EXTRACT))
 	$(call run,eco_spef_fast,VIEWS_CORNER=$(CTS_FAST_CORNER) $(ECO_EXTRACT))
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco_antenna,$(OPENROAD) flow/eco_antenna.tcl)
 
 eco: $(BUILD)/eco.odb
 

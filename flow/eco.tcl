@@ -380,22 +380,8 @@ detailed_route \
   -output_drc [file join $reports eco_drc.rpt] \
   -verbose 1
 
-# Repair the antennas of the new wires
-for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  puts "eco: antenna repair, round $round"
-  repair_antennas $::env(ROUTE_DIODE_CELL) -iterations $::env(ROUTE_ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
-  check_placement -verbose
-  global_connect
-  detailed_route \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -output_drc [file join $reports eco_drc.rpt] \
-    -verbose 1
-}
-check_antennas -report_file [file join $reports eco_antenna.rpt]
-
-write_db [file join $build eco.odb]
-puts "eco: wrote [file join $build eco.odb]"
+# Save the routed changes for the antenna repair
+# The repair runs in a session of its own, because in this one, after the edits above, it
+# stopped with a segmentation fault while placing a diode.
+write_db [file join $build eco_routed.odb]
+puts "eco: wrote [file join $build eco_routed.odb]"
