@@ -83,3 +83,33 @@ rests on its typical-only model and is an estimate.
      - 0
      - 48,091 cells, 45.4% routed
      - 006-routed-signoff
+   * - 007
+     - 7
+     - abstract trial of run 006's views in a small top
+     - ports within 2 ps of the block's own slacks at ss and ff
+     - 0
+     - input hold +0.32 / +0.05 at ss / ff
+     - 0
+     - 0 in the trial
+     - 342 nets, every pin reached
+     - 007-abstract-trial
+   * - 008
+     - 7
+     - capture pulses with clock delays on run 006's database
+     - not judged
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 400 full pulses a pin on clk_wr and clk_rww at ss and ff, none on clk_cfg
+     - 008-capture-pulse-delays
+   * - 009
+     - 7
+     - clock trunks on run 006's placement, seven trials
+     - +0.13 after the tree stage's repair, estimate
+     - 0
+     - +0.07, estimate
+     - not run
+     - not run
+     - clk_wr / clk_rww insertion 3.08 / 2.70 ns at ss on the tree database
+     - 009-clock-trunks
