@@ -680,7 +680,12 @@ the number of stages, not by the wire.
      -
      - 3.08 ns
 
-Run 006 reached its latest clk_wr sink in 6.36 ns on the extracted layout. The tree builder had
+On the extracted layout of run 010 the latest clk_wr sink is reached in 3.55 ns and the latest
+clk_rww sink in 2.75 ns at ss. The late clk_wr sinks are the g_track[3] window's flip-flops in
+the channel south of the bottom macro row, whose tap wire runs round the macros. The balance
+steps judge arrivals on the placement estimate, which does not see that detour, so the clk_wr
+skew there is 0.87 ns. At tt and ff every limit is met. Run 006 reached its latest clk_wr sink
+in 6.36 ns on the extracted layout. The tree builder had
 rooted that tree near the middle of its sinks, so the trunk first ran 1.6 mm east and the tree
 then spread back over the whole die in five levels and split branches.
 

@@ -113,3 +113,23 @@ rests on its typical-only model and is an estimate.
      - not run
      - clk_wr / clk_rww insertion 3.08 / 2.70 ns at ss on the tree database
      - 009-clock-trunks
+   * - 010
+     - 7
+     - routed layout with clock trunks and ECO, GDS, whole sign-off
+     - +0.57 / +2.35 extracted, func / shift
+     - 0
+     - func +0.38 / +0.15 / +0.07, shift +0.22 / +0.11 / +0.05 at ss / tt / ff
+     - 0
+     - 0
+     - 49,299 cells; clk_wr insertion 3.55 ns at ss
+     - 010-trunk-signoff
+   * - 011
+     - 7
+     - run 010 with a tap beside each SRAM clock pin, from the tree stage; not taken
+     - -0.07 / +2.35 extracted, func / shift
+     - -0.07
+     - passes
+     - 0
+     - not run
+     - 20 slew pins over at ss; clk_wr insertion 3.51 ns
+     - 011-sram-clock-taps

@@ -10,63 +10,66 @@ The block is built at seven tracks (`TRACKS` = 7), so it carries 577.5 Mb/s.
 
 ![Routed layout at seven tracks](doc/images/layout.png)
 
-The picture shows the routed layout of run 006 without its filler cells, power grid and
+The picture shows the routed layout of run 010 without its filler cells, power grid and
 signal wires: seven SRAM macros in the west part, logic in the channels and east of the
-macros, the clock trees of clk_wr, clk_rww and clk_cfg on met1 to met4, and the south-east
-notch kept free for the read front end. `make image` writes it.
+macros, the clock trunks, taps and leaves of clk_wr, clk_rww and clk_cfg on met1 to met4, and
+the south-east notch kept free for the read front end. `make image` writes it.
 
 ## Status
 
-The design is **not signed off**. The whole `signoff run signoff/wpc.toml` was made on the
-routed layout of run 006 in the modes func, shift and capture at ss, tt and ff, and its
-verdict is `SIGNOFF OPEN`: 26 checks pass and the three that fail (`rtl`, shift hold in
-`slack`, and slew in `electrical`) stand in `signoff/pending` with their figures. Flat timing
-is the sign-off timing, since the block has one level. The run's main figures are recorded in
-`runs/signoff.csv`. The layout and the figures below come from the flow of commit `4ba7e2d`
-(run 006), unless the row names an earlier run.
+The design is **not signed off**. Run 010 is the last whole run: `make NUM_THREADS=6 signoff`
+on the layout that the flow built from a clean checkout (commit `4032751` through detailed
+routing, the ECO stage as of `ac350e2`, sign-off at `776d436`; no stage's inputs changed in
+between). Its `signoff run` passed 29 checks, failed `electrical` on its pending row (four slew
+pins at ss) and failed `record`, because five figures had moved more than 2% from run 006's. A
+whole `signoff run --record` on the same database then renewed `runs/signoff.csv` and gave
+`SIGNOFF OPEN`. Of the project's own scripts, `make clock_report` fails at ss on clk_wr
+(insertion 3.55 ns, skew 0.87 ns) and every other one passes. Both misses stand in
+`signoff/pending` with their figures and causes. Flat timing is the sign-off timing, since the
+block has one level. The figures below come from run 010 unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | tracks x 82.5 Mb/s | 577.46 Mb/s at 7 tracks | bench `workload` |
 | Latency, bit to driver pin | at most 9 cycles, equal on all tracks | 8 cycles on every track | bench `latency` |
-| Cells | about 37,000 (ceiling 74,000) | 38,098 logic cells after synthesis, 48,091 placed with fillers left out | sign-off `size`, `placement` |
-| Setup slack, ss, every mode | not negative | +0.65 ns (func and capture), +3.50 ns (shift) | sign-off `slack` |
-| Hold slack, func, ss / tt / ff | not negative | +0.32 / +0.14 / +0.05 ns | sign-off `slack` |
-| Hold slack, shift, ss / tt / ff | not negative | -0.30 / -0.23 / -0.16 ns, 7 to 14 endpoints | sign-off `slack`, pending |
-| Slew | 0.75 ns | 69 pins over at ss, 1 at tt | sign-off `electrical`, pending |
-| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 6.36 / 4.14 ns | `make clock_report`, extracted |
-| Skew in each domain, ss | at most 0.6 ns | 0.46 / 0.51 / 0.35 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
-| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.46 ns | `make clock_report`, extracted |
-| `drv_data` register skew, ss | at most 0.4 ns | 0.16 ns | `make clock_report`, extracted |
-| Port register spread, ss | within 0.45 ns | 0.33 / 0.48 / 0.14 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
+| Cells | about 37,000 (ceiling 74,000) | 38,009 logic cells after synthesis, 49,299 placed with fillers left out | sign-off `size`, `placement` |
+| Setup slack, ss, every mode | not negative | +0.57 ns (func and capture), +2.35 ns (shift) | sign-off `slack` |
+| Hold slack, func, ss / tt / ff | not negative | +0.38 / +0.15 / +0.07 ns | sign-off `slack` |
+| Hold slack, shift, ss / tt / ff | not negative | +0.22 / +0.11 / +0.05 ns | sign-off `slack` |
+| Slew | 0.75 ns | 4 pins over at ss (worst 0.89 ns), none at tt and ff | sign-off `electrical`, pending |
+| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.55 / 2.75 ns | `make clock_report`, extracted, pending |
+| Skew in each domain, ss | at most 0.6 ns | 0.87 / 0.38 / 0.32 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted, pending |
+| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.88 ns | `make clock_report`, extracted, pending |
+| `drv_data` register skew, ss | at most 0.4 ns | 0.32 ns | `make clock_report`, extracted |
+| Port register spread, ss | within 0.45 ns | 0.39 / 0.20 / 0.26 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
+| Clocks at tt and ff | the same limits | every measure passes | `make clock_report`, extracted |
 | Outline | 1.6:1 with a 40% x 45% south-east notch | 3246.68 x 2029.12 um, 1.600, notch 40.0% x 45.0% | run 004 |
-| Utilization | 45% of the core less the notch | 45.4% routed | `make outline` |
-| Outline that 45% gives | | 3260.40 x 2037.75 um, notch 1304.16 x 916.99 um | `make outline` |
-| IR drop | under 3% per rail | 0.05% | sign-off `ir` |
+| Utilization | 45% of the core less the notch | 45.5% routed | `make outline` |
+| Outline that 45% gives | within 2% of 3260.40 x 2037.75 um (locked goal on the area) | 3266.13 x 2041.33 um; the present outline, 6.588 mm2, lies within the goal | `make outline`, sign-off `goals` |
+| IR drop | under 3% per rail | 0.46% (8.3 mV), fed at the met5 strap ends on the west and east edges | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0, clean, 0 nets | sign-off `drc`, `lvs`, `antenna` |
+| RTL against the final netlist | every register paired and proved | 7 of 7 items; 54 points of one multiplier on random cycles | sign-off `rtl` |
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants` |
-| Scan chains | 16, balanced, each within one domain | 16; 7 x 279 clk_wr, 7 x 315 clk_rww, 256 and 257 clk_cfg | run 005 |
-| Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases | `make capture_pulse` on the final netlist |
-
-The insertion-delay figures miss the specification, and the clk_rww port register spread
-misses it by 0.03 ns on the extracted layout at ss, while sign-off's own `clocks` check, which
-allows 0.5 ns around the mean, passes. The specification's clock-tree section gives the cause.
-These misses are measured by the project's `scripts/clock_report.tcl`, not by `signoff`, so
-they stand here and in the run record rather than in `signoff/pending`.
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Planted faults | each caught | 3 of 3 | sign-off `faults` |
+| Scan chains | 16, balanced, each within one domain | 16 chains of 379 bits shifted | `make scan_shift` |
+| Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make capture_pulse`, `make capture_pulse_sdf` |
+| Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL and on the final netlist, gain, clamp and drop counts crossing | `make four_state`, `make four_state_netlist` |
+| Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass, abstract trial passes | `make handoff`, `make abstract_trial` |
 
 Closed: specification, interface and review table; reference model and testbench; RTL of
 every unit at full size; SDC of the three modes; the flow from RTL to GDS with scan chains,
-clock trees, routing, fill and stream-out; the whole sign-off run and its pending list; scan
-shift, capture pulse, four-state and FIFO stress simulations; the clock measurement script;
-hand-off views (`make handoff`).
+clock trunks, routing, the ECO stage, fill and stream-out; the whole sign-off run and its
+pending list; scan shift, capture pulse (with and without delays), four-state (RTL and
+netlist) and FIFO stress simulations; the clock measurement script; hand-off views with their
+checks and the abstract trial; tests that catch the three planted faults.
 
-Open: the three pending sign-off checks; the clock insertion delay at ss and the clk_rww port
-register spread on the extracted layout. Two mutant survivors and the handshake loops below
-are listed under Verification. The RTL freeze candidate is the RTL of commit `c0091d4`, which
-no report has called to change since. The outline that 45% utilization gives from the routed
-area is 3260.40 x 2037.75 um, 0.4% larger than the present one in each direction, so the
-present outline stands.
+Open: the slew row and the `clock_report` row of `signoff/pending`, both on the SRAM and
+window logic of the bottom macro row, which the trunk in the read-write channel reaches only
+round the macros; a tap beside each SRAM clock pin (run 011) cleared those pins but broke
+other slews and an SRAM read path, so it was not taken. The `wpc_host` line 193 mutant survives, with its own equivalence proof.
+The RTL was frozen at commit `c0091d4` and changed once since, for the handshake reset that
+the four-state netlist simulation asked for (commit `a343ade`).
 
 ## Tools
 
@@ -82,22 +85,27 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 | `.ci/run` | the test command: checks the tools and runs `make ci` |
 | `make ci` | sign-off of design, bench, coverage and mutants, flow through placement, constraint and supply checks, `signoff run --early`, the floorplan check, the scan shift simulation, the model check and the four-state simulation |
 | `make` | every stage to the GDS, with checks, simulations, picture and hand-off views |
-| `make synth` ... `make gds` | one stage (synth, floorplan, pdn, scan, global_place, scan_stitch, detail_place, cts, global_route, detail_route, final, gds); each saves a database under `build/wpc/` |
-| `make signoff` | the whole `signoff run`, then the project's own scripts below on the final layout |
-| `make clock_report` | insertion delay, skews and port register spread at every corner (`CLOCK_SPEF` takes extracted parasitics) |
+| `make synth` ... `make gds` | one stage (synth, floorplan, pdn, scan, global_place, scan_stitch, detail_place, cts, global_route, detail_route, eco, final, gds); each saves a database under `build/wpc/` |
+| `make signoff` | the whole `signoff run`, then the project's own scripts below on the final layout; any failure fails the target |
+| `make clock_report` | insertion delay, skews and port register spread at every corner on the extracted layout (`CLOCK_SPEF=none` takes the placement estimate) |
 | `make outline` | routed cell, tap and macro area and the outline that 45% utilization gives |
 | `make capture_pulse` | capture pulse simulation of the final netlist over 200 trigger phases |
-| `make handoff` | GDS, LEF abstract, netlist, and Liberty and SPEF at each corner |
+| `make capture_pulse_sdf` | the same with the clock network's delays from SDF at ss and ff |
+| `make handoff` | GDS, LEF abstract, netlists, SDC of each mode, Liberty and SPEF at each corner, and the checks of the abstract, SDC and Liberty |
+| `make abstract_trial` | a small top that places, routes and times the block from its abstract and Liberty |
+| `make power_sources` | writes the supply feed points of the IR-drop check (`signoff/wpc_power.toml`) from the power grid |
 | `make check` | floorplan and scan targets on the placed design |
 | `make scan_shift` | stitches the chains and shifts a pattern through every one |
 | `make four_state` | four-state reset simulation of the RTL in Icarus |
+| `make four_state_netlist` | the same on the final netlist (`FOUR_STATE_NETLIST` names another) |
+| `tests/mutants/host_write_state.sh` | SymbiYosys proof that the surviving `wpc_host` mutant changes no output |
 | `make fifo_stress` | measurement FIFO stress test of random resets, about 10 s |
 | `make model_check` | the reference model against cases that a second rendering of the rules generates |
 | `signoff run signoff/wpc.toml --only lock,design,bench` | the testbench alone, about 25 s |
 
 A stage is redone when the content of its inputs or settings changes, not their dates.
 `NUM_THREADS` (default 8) is pinned so that runs repeat exactly, and it is one of the settings,
-so a different value redoes every stage. Run 006 used `make NUM_THREADS=6`; on six threads the
+so a different value redoes every stage. Run 010 used `make NUM_THREADS=6`; on six threads the
 chain from synthesis to the GDS takes about an hour, most of it in global placement and
 detailed routing.
 
@@ -111,6 +119,7 @@ detailed routing.
 | `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | floorplan and scan target check, scan shift and four-state simulations |
 | `tests/four_state/` | testbench of the four-state simulation |
+| `tests/faults/`, `tests/mutants/` | planted faults that sign-off's `faults` check applies, and the proof of the surviving mutant |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
