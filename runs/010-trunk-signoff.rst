@@ -135,6 +135,10 @@ SRAM clock pin was tried in run 011 and not taken. The regions and SRAM pins beh
 row need either a branch of their own down the west and centre channels or a balance on
 global-route parasitics.
 
-Not run here: the abstract trial and the capture pulse simulation with delays on another
-database than this one (both ran on this one, see the README), and sign-off at a second
-thread count.
+The project's scripts in ``make signoff`` passed on this database: scan shift through all 16
+chains, capture pulses without and with clock delays at ss and ff, the hand-off checks of the
+LEF, of the SDC of every mode and corner and of the Liberty at every corner, the abstract trial,
+the four-state simulation of the RTL and of the final netlist (59 of 59 each), the FIFO stress
+test and the proof of the surviving mutant. ``make clock_report`` failed as above. Not run: a
+second thread count, and the views' port-slack and reference-arrival tables of the integration
+notes, which still give run 006's figures.
