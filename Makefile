@@ -5,7 +5,17 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Level: wpc, the released block at seven tracks, or wpc8, the same top module at eight tracks.
+# Each level has its own build folder, sign-off configuration and settings file.
+LEVEL ?= wpc
+ifeq ($(filter $(LEVEL),wpc wpc8),)
+$(error LEVEL is $(LEVEL), not wpc or wpc8)
+endif
 include flow/settings.mk
+LEVEL_SETTINGS := $(if $(filter wpc8,$(LEVEL)),flow/wpc8.mk)
+ifneq ($(LEVEL_SETTINGS),)
+include $(LEVEL_SETTINGS)
+endif
 
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 export FLOW_SDC := constraints/wpc_func.sdc
@@ -21,7 +31,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version 2>/dev/null)
 
 # Settings that every stage reads, and those of each stage by prefix
-SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
+SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk $(LEVEL_SETTINGS))
 COMMON_SETTINGS := $(filter-out SYNTH_% FLOOR_% PDN_% SCAN_% STITCH_% PLACE_% LEGAL_% TIMING_% CTS_% ROUTE_% ECO_%,$(SETTINGS))
 stage_settings = $(foreach name,$(COMMON_SETTINGS) $(filter $(addsuffix _%,$(1)),$(SETTINGS)),$(name)=$($(name)))
 
@@ -372,7 +382,7 @@ outline: $(REPORTS)/outline.txt
 # Every script runs even when one before it fails, and the target fails if any did.
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/wpc_power.toml
 	@failed=0; \
-	$(SIGNOFF) --out $(BUILD)/signoff/wpc || failed=1; \
+	$(SIGNOFF) --out $(BUILD)/signoff/$(LEVEL) || failed=1; \
 	$(MAKE) scan_shift || failed=1; \
 	$(MAKE) capture_pulse || failed=1; \
 	$(MAKE) capture_pulse_sdf || failed=1; \
@@ -428,7 +438,7 @@ check: $(BUILD)/detail_place.odb
 # illegal macro, and the checks on an unconstrained endpoint, a constraint that matches
 # nothing or an unconnected supply.
 CI_GPL_FLAGS := -routability_driven
-SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
+SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(NUM_THREADS)
 
 ci:
 	@echo "ci: sign-off of the RTL, bench, coverage and mutants"

@@ -101,9 +101,13 @@ puts [format "floorplan: core less notch of %.0f um2 needed, die height %.1f um"
 # read-write faces the next, and the right column is mirrored in Y so that both columns'
 # read controls face the centre channel. Seven, nine and ten tracks put the rest in a third
 # column, top rows first and above the notch, whose read-write controls share the east
-# channel with the right column's.
+# channel with the right column's. FLOOR_MACRO_ROWS, where set above 0, gives the row count
+# instead, so that eight tracks can also stand as two columns of three and a third column of two.
 proc macro_slots {tracks} {
   set rows [expr {$tracks <= 7 ? 3 : 4}]
+  if {[info exists ::env(FLOOR_MACRO_ROWS)] && $::env(FLOOR_MACRO_ROWS) > 0} {
+    set rows $::env(FLOOR_MACRO_ROWS)
+  }
   set slots {}
   for {set row 0} {$row < $rows} {incr row} {
     lappend slots [list 0 $row]
@@ -211,6 +215,16 @@ proc stack_layout {die_height} {
       set orient [expr {$row % 2 == 0 ? "R0" : "MX"}]
     }
     if {$column == 2} {
+      # The third column stacks down with read-write channels of the plan's width, so that it
+      # stays in the band above the notch, from the top row or, with FLOOR_THIRD_COLUMN_TOP
+      # set to core, from the core's top less the plan's margin
+      set below [expr {$rows - 1 - $row}]
+      set top_y [lindex $row_y end]
+      if {[info exists ::env(FLOOR_THIRD_COLUMN_TOP)] && $::env(FLOOR_THIRD_COLUMN_TOP) eq "core"} {
+        set top_y [expr {round(($core_y1 - $::env(FLOOR_CHANNEL_MARGIN)) * $dbu) - $height}]
+      }
+      set y [expr {$top_y - $below * round(($macro_height + $::env(FLOOR_CHANNEL_RW)) * $dbu)}]
+      set y [expr {$offset + $pitch * floor(double($y + $height - $offset) / $pitch) - $height}]
       set clearance [expr {$y / double($dbu) - $notch_y1}]
       if {$clearance < $::env(FLOOR_CHANNEL_RW)} {
         return [list fits 0 reason [format "third column %.0f um above the notch" $clearance]]

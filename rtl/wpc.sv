@@ -1,7 +1,12 @@
 // Write precompensation block
 
+// Track count: seven unless the design description defines WPC_TRACKS (eight for wpc8)
+`ifndef WPC_TRACKS
+`define WPC_TRACKS 7
+`endif
+
 module wpc #(
-  parameter int TRACKS = 7
+  parameter int TRACKS = `WPC_TRACKS
 ) (
   input  logic                 clk_wr,
   input  logic                 rst_wr_n,
