@@ -55,9 +55,10 @@ endef
 
 .PHONY: all synth views floorplan pdn scan global_place detail_place place timing image \
 	cts global_route detail_route final gds handoff clock_report outline signoff \
-	checks check ci power_sources four_state four_state_netlist fifo_stress model_check scan_stitch scan_shift capture_pulse capture_pulse_sdf clean FORCE
+	checks check ci power_sources four_state four_state_netlist fifo_stress model_check scan_stitch scan_shift \
+	scan_shift_final clock_layers worst_paths exceptions capture_pulse capture_pulse_sdf clean FORCE
 
-all: gds checks check scan_shift capture_pulse timing image handoff
+all: gds checks check scan_shift scan_shift_final capture_pulse timing image handoff
 
 # Run-time copies of the SRAM views
 # Drop the 0.04 ns transition limit of the address and mask pins, which no cell meets, and
@@ -140,11 +141,27 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 
 # Scan shift simulation through every chain
 $(REPORTS)/scan_shift.txt: $(BUILD)/scan_stitch.v $(REPORTS)/scan_chains.txt \
-		scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv
+		scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv scripts/scan_chain_trace.tcl
 	$(call run,scan_shift,scripts/scan_shift_sim.sh $(BUILD)/scan_stitch.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_sim)
 	grep '^scan_shift: ' $(LOGS)/scan_shift.log > $@
 
 scan_shift: $(REPORTS)/scan_shift.txt
+
+# Scan shift simulation of the final netlist, held to the stitched chain order
+$(REPORTS)/scan_shift_final.txt: $(BUILD)/final.v $(BUILD)/scan_stitch.v $(REPORTS)/scan_chains.txt \
+		scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv scripts/scan_chain_trace.tcl
+	$(call run,scan_shift_final,scripts/scan_shift_sim.sh $(BUILD)/final.v $(REPORTS)/scan_chains.txt \
+		$(BUILD)/scan_sim_final $(BUILD)/scan_stitch.v)
+	grep '^scan_shift: ' $(LOGS)/scan_shift_final.log > $@
+
+scan_shift_final: $(REPORTS)/scan_shift_final.txt
+
+# Clock wire by layer, for the tree nets and the leaf nets, on a stage's database
+$(REPORTS)/clock_layers_%.txt: $(BUILD)/%.odb scripts/clock_layers.tcl
+	$(call run,clock_layers_$*,CLOCK_LAYERS_ODB=$< $(OPENROAD) scripts/clock_layers.tcl)
+	grep '^clock_layers: ' $(LOGS)/clock_layers_$*.log > $@
+
+clock_layers: $(REPORTS)/clock_layers_global_route.txt $(REPORTS)/clock_layers_final.txt
 
 # Capture pulse simulation over 200 trigger phases
 CAPTURE_NETLIST ?= $(BUILD)/final.v
@@ -364,6 +381,25 @@ $(REPORTS)/clock_report.txt: $(CLOCK_ODB) scripts/clock_report.tcl $(SDC_FILES) 
 
 clock_report: $(REPORTS)/clock_report.txt
 
+# Worst setup and hold path of each mode, on the extracted layout
+WORST_ODB ?= $(BUILD)/final.odb
+WORST_SPEF ?= $(HANDOFF)/$(DESIGN)_{corner}.spef
+WORST_SPEF_FILES := $(foreach corner,$(SLOW_CORNER) $(CTS_FAST_CORNER),$(subst {corner},$(corner),$(WORST_SPEF)))
+
+$(REPORTS)/worst_paths.txt: $(WORST_ODB) scripts/worst_paths.tcl $(SDC_FILES) $(WORST_SPEF_FILES)
+	$(call run,worst_paths,WORST_ODB=$(WORST_ODB) WORST_SPEF='$(WORST_SPEF)' WORST_REPORT=$@ \
+		$(OPENROAD) scripts/worst_paths.tcl)
+
+worst_paths: $(REPORTS)/worst_paths.txt
+
+# Endpoints that each timing exception covers in every mode
+EXCEPTIONS_ODB ?= $(BUILD)/final.odb
+
+$(REPORTS)/exceptions.txt: $(EXCEPTIONS_ODB) scripts/exceptions.tcl $(SDC_FILES)
+	$(call run,exceptions,EXCEPTIONS_ODB=$(EXCEPTIONS_ODB) EXCEPTIONS_REPORT=$@ $(OPENROAD) scripts/exceptions.tcl)
+
+exceptions: $(REPORTS)/exceptions.txt
+
 # Supply feed points of the IR-drop check, from the power grid
 # The committed copy is checked against a fresh one in the whole sign-off run ([[rebuilt]]).
 power_sources: $(BUILD)/pdn.odb scripts/power_sources.tcl
@@ -384,10 +420,14 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/wpc_power.toml
 	@failed=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/$(LEVEL) || failed=1; \
 	$(MAKE) scan_shift || failed=1; \
+	$(MAKE) scan_shift_final || failed=1; \
+	$(MAKE) clock_layers || failed=1; \
 	$(MAKE) capture_pulse || failed=1; \
 	$(MAKE) capture_pulse_sdf || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) clock_report || failed=1; \
+	$(MAKE) worst_paths || failed=1; \
+	$(MAKE) exceptions || failed=1; \
 	$(MAKE) outline || failed=1; \
 	$(MAKE) abstract_trial || failed=1; \
 	scripts/four_state_sim.sh || failed=1; \

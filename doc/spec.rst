@@ -741,6 +741,109 @@ Port budgets count from the mean clock arrival at the port registers. Inputs are
      - clk_scan
      - 16 ns in and out, shift only
 
+Timing exceptions
+-----------------
+
+No register path inside one clock carries a false path or a multicycle path in any mode. The
+exceptions cover only the paths that leave or enter an asynchronous domain, a port that no
+clock times in the mode, or the cfg domain while the tester holds it. Each of them is a bound
+of 12 ns with ``-ignore_clock_latency``, just under one period of clk_wr and clk_rww, together
+with a false path for hold on the same objects. The reason for each stands in a comment above
+it in the SDC.
+
+The table gives the endpoints that each command reaches at the slow corner, on the routed
+database of run 017, as ``scripts/exceptions.tcl`` counts them. The bound and its hold cut
+reach the same endpoints, so the count is given once for the pair. A clock named "port" is an
+input without an input delay, and "none" is an output without an output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Mode
+     - Endpoints covered
+     - Clocks involved
+     - Reason
+   * - bound and hold cut from ``rst_wr_n``, ``rst_cfg_n``, ``rst_rww_n``, ``rb_lol`` and
+       ``scan_trigger``
+     - func, shift, capture
+     - 14, 2,998, 2,998
+     - port to clk_wr, clk_cfg, clk_rww (func), to clk_scan, clk_wr, clk_rww (shift, capture)
+     - The inputs are asynchronous and reach only synchronizer inputs. In scan mode they
+       also reach every register through the reset bypass, and the tester holds them during
+       each shift and capture.
+   * - bound and hold cut from clk_rww to clk_wr and clk_cfg
+     - func, capture
+     - 354, 238
+     - clk_rww to clk_wr and clk_cfg (func), to clk_wr (capture)
+     - The paths carry Gray-coded FIFO pointers, flush flags and handshakes into
+       synchronizers, and FIFO words and held data that a synchronized flag qualifies.
+   * - bound and hold cut from clk_wr and clk_cfg to clk_rww
+     - func, capture
+     - 111, 42
+     - clk_wr and clk_cfg to clk_rww (func), clk_wr to clk_rww (capture)
+     - As above, in the other direction.
+   * - bound and hold cut from ``scan_in*``, and to ``scan_out*``
+     - func
+     - 254, 16
+     - port to every domain clock, and every domain clock to none
+     - The scan ports carry data only in shift, and no tester clock is defined in
+       functional mode to time them against.
+   * - bound and hold cut from the formatter, read-back and host inputs (145 ports), and to the
+       driver and host outputs (154 ports)
+     - shift
+     - 353, 154
+     - port to clk_scan, and clk_scan or port to none
+     - The tester holds these inputs and ignores these outputs while the chains shift.
+   * - bound and hold cut from the host and scan inputs (89 ports), and to the host and scan
+       outputs (57 ports)
+     - capture
+     - 457, 57
+     - port to clk_scan, clk_wr and clk_rww, and those clocks or a port to none
+     - The tester holds these inputs and ignores these outputs during a capture, and the cfg
+       domain behind the host ports is held.
+   * - bound and hold cut from clk_scan to clk_wr and clk_rww
+     - capture
+     - 530
+     - clk_scan to clk_wr and clk_rww
+     - The cfg domain sits on clk_scan, which the tester holds, so it launches static data
+       while clk_wr and clk_rww pulse.
+   * - bound and hold cut from clk_wr and clk_rww to clk_scan
+     - capture
+     - 154
+     - clk_wr and clk_rww to clk_scan
+     - The held cfg domain takes nothing that the pulsed domains launch.
+   * - case analysis on ``scan_mode`` and ``scan_en``
+     - func, shift, capture
+     - not counted
+     - none
+     - The values select the mode, as given in Clocks and modes.
+
+In shift every domain runs on clk_scan, so the crossing bounds between clk_rww and the other
+clocks reach no endpoint in that mode.
+
+None of these exceptions covers a synchronous path inside one clock. The crossing bounds name
+disjoint lists of clocks, and clk_rww is asynchronous to clk_wr and clk_cfg, as clk_scan is to
+clk_wr and clk_rww in capture. The port bounds start at inputs that have no input delay in the
+mode, or end at outputs that have no output delay, so no clock launches or captures their paths
+at the port. The script confirms both for run 017. With no exception applied, the port lists
+reach no timed endpoint at all, and no endpoint that an exception covers has its worst path
+launched and captured by one clock.
+
+Note that the hold cuts on the port lists remove no hold check, because a port that no clock
+times has no hold path. They are kept, since the sign-off command asks for a hold cut beside
+every bound on an asynchronous input or a crossing.
+
+Sign-off reports the endpoints that the exceptions cover as the sum of these counts over every
+command and mode, each bound and its hold cut counted apart. For run 017 that is 17,460, against
+30,556 endpoints timed for setup over the three modes. Counted once per mode, 749, 3,312 and
+3,456 endpoints are covered in func, shift and capture, against 10,106, 10,143 and 10,307 timed
+endpoints. The 28 exceptions that sign-off counts are the 22 SDC lines with a bound or a hold
+cut and the 6 lines of case analysis.
+
+You can count them again on a routed database with ``make exceptions``, which writes the table
+of every command to ``build/wpc/reports/exceptions.txt``.
+
 Power
 -----
 

@@ -88,6 +88,41 @@ proc iterm_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Connect a macro clock pin to its tap, through a buffer beside the pin where the pin lies far
+# from the tap
+# Global routing keeps a clock net on the clock layers only while it drives no register or
+# macro clock pin, so a long tap wire that ends on an SRAM pin is routed as a signal net. On
+# run 017 the 14 SRAM clock nets took 3.4 mm of met2 and 0.8 mm of met1 guides that way. A
+# buffer beside the pin leaves the long wire on the clock layers and drives the pin over a
+# short stub, and it ends the wire on a gate 14 times larger than the pin's, which would
+# otherwise draw about 160 antenna diodes.
+proc macro_pin_connect {iterm tap_net tap_name tap_point} {
+  lassign [iterm_point $iterm] x y
+  lassign $tap_point tap_x tap_y
+  if {abs($x - $tap_x) + abs($y - $tap_y) <= $::env(CTS_MACRO_PIN_SPAN) * $::dbu} {
+    $iterm connect $tap_net
+    return
+  }
+
+  # Stand outside the macro and its halo, across the edge nearest to the pin
+  set box [[$iterm getInst] getBBox]
+  set gap [expr {round(($::env(FLOOR_MACRO_HALO) + $::env(CTS_MACRO_PIN_GAP)) * $::dbu)}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  set name "${tap_name}_pin"
+  set cell [make_cell $::env(CTS_MACRO_PIN_BUFFER) $name $x $y]
+  [input_iterm $cell] connect $tap_net
+  set net [make_net $name]
+  [output_iterm $cell] connect $net
+  $iterm connect $net
+  incr ::pin_buffers
+}
+set pin_buffers 0
+
 proc to_xy {u w} {
   return [expr {$::orientation eq "h" ? [list $u $w] : [list $w $u]}]
 }
@@ -246,7 +281,7 @@ foreach {net_name orientation line} $::env(CTS_TRUNK_LINES) {
 
           if {$kind eq "macro"} {
             foreach pin $group {
-              [lindex $pin 2] connect $tap_net
+              macro_pin_connect [lindex $pin 2] $tap_net $name $point
             }
             continue
           }
@@ -273,3 +308,4 @@ foreach {net_name orientation line} $::env(CTS_TRUNK_LINES) {
   puts [format "clock_tree: %s, %d flip-flops and %d macro pins under %d cells on %d arms" \
     $net_name [llength $flops] [llength $macros] $made [llength $arms]]
 }
+puts "clock_tree: $pin_buffers macro clock pins buffered beside the pin"

@@ -105,5 +105,45 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
 
+# Mark every net of the clock networks as a clock net
+# The cells that insert_buffer adds leave signal nets, and global routing keeps only clock
+# nets on the clock layers. The trace runs back from the register and macro clock pins through
+# each cell's clock input, so the clk_scan branches, which func mode holds off, are marked too.
+set queue {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    if {([$master isSequential] && [$mterm getSigType] eq "CLOCK") ||
+        ([$master isBlock] && [string match clk* [$mterm getName]])} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+set clock_nets [dict create]
+set marked 0
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $clock_nets [$net getName]]} continue
+  dict set clock_nets [$net getName] 1
+  if {[$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+    incr marked
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A A0 A1 CLK} &&
+          [$input getNet] ne "NULL"} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+puts "cts: [dict size $clock_nets] clock nets, $marked of them marked as clock nets here"
+
 write_db [file join $build cts.odb]
 puts "cts: wrote [file join $build cts.odb]"

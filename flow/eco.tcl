@@ -418,8 +418,7 @@ proc bypass_cell {inst} {
 }
 
 # Delete a leaf buffer left without sinks, with the diodes of its nets
-# The cells ahead of it stay as a load of the tree, unconnected at their output like the
-# balance's own dummy loads, so that the trunk keeps its routed wire.
+# The cells ahead of it go in the sweep for cells that drive nothing.
 proc remove_leaf {name} {
   set inst [$::block findInst $name]
   set nets {}
@@ -731,6 +730,15 @@ foreach {pin net load} $macro_outputs {
 puts "eco: [expr {[llength $macro_outputs] / 3}] SRAM outputs over [format %.4f $load_limit] pF buffered"
 report_eco func "after slew repair"
 
+# Repair functional setup on the extracted wires, by sizing up only
+# Global routing's estimate can pass an SRAM read path whose long repeater chain extraction
+# then finds late: on run 019 the RW port of track 4 reached g_track[4].u_adapt/read_word[26]
+# through 16 repeaters, 0.23 ns late at ss. New buffers would need wires that only the next
+# round could judge, so the repair keeps to larger cells on the routed wires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+report_eco func "after setup repair"
+
 # Repair functional hold
 # Extraction left a few clk_wr to clk_cfg paths short of hold at ff that global route's
 # estimate had passed.
@@ -765,6 +773,48 @@ foreach corner {slow fast} {
   }
 }
 report_eco shift "after hold repair"
+
+# Delete the cells that drive nothing, with the diodes of their output nets
+# A merged leaf leaves its tap and repeater cells on the trunk, and repair can leave a buffer
+# whose loads it moved elsewhere.
+set dangling {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] getName] eq $::env(TIE_CELL)} continue
+  set outputs 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    incr loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+  }
+  if {$outputs && !$loads} {
+    lappend dangling [$inst getName]
+  }
+}
+foreach name $dangling {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set net_name [$net getName]
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        delete_instance [get_cells [[$load getInst] getName]]
+      }
+    }
+    delete_net [get_nets $net_name]
+  }
+  remove_unloaded [get_cells $name]
+}
+puts "eco: [llength $dangling] cells that drive nothing deleted"
 
 # Legalize the new and resized cells around the others
 set changed {}

@@ -4,7 +4,7 @@
 export DESIGN := wpc
 export TRACKS ?= 7
 export NUM_THREADS ?= 8
-export BUILD_DIR := build/$(DESIGN)
+export BUILD_DIR := build/$(LEVEL)
 
 # Platform
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -122,6 +122,11 @@ export CTS_TAP_SPAN := 500
 export CTS_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_MAX_SINKS := 30
 export CTS_LEAF_SPAN := 200
+# A macro clock pin farther than the leaf span from its tap, in um, gets a buffer of its own
+# beside the pin, this many um outside the macro's halo
+export CTS_MACRO_PIN_SPAN := 200
+export CTS_MACRO_PIN_GAP := 5
+export CTS_MACRO_PIN_BUFFER := sky130_fd_sc_hd__clkbuf_16
 # Leaf buffers of each clock are delayed to within this window of the latest, in ns
 export CTS_BALANCE_CLOCKS := clk_wr clk_rww clk_cfg
 export CTS_BALANCE_WINDOW := 0.25
@@ -164,6 +169,7 @@ export ROUTE_FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky13
 export ECO_SLEW_MARGIN := 10
 export ECO_SLEW_ROUNDS := 4
 export ECO_BUFFER := sky130_fd_sc_hd__buf_8
+export ECO_SETUP_MARGIN := 0.10
 export ECO_HOLD_MARGIN := 0.05
 export ECO_HOLD_CELL := sky130_fd_sc_hd__dlygate4sd3_1
 # Leaves whose sinks arrive later than this at ss on the extracted wires, in ns, lose the delay

@@ -62,7 +62,9 @@ else
   shopt -u nullglob
   ((${#design[@]})) || fail "no RTL in $rtl_dir"
   name=${name:-rtl}
-  echo "four-state: RTL from $rtl_dir (${#design[@]} files), TRACKS 7"
+  tracks=${TRACKS:-7}
+  defines+=(-DWPC_TRACKS=$tracks -Pwpc_four_state_tb.TRACKS=$tracks)
+  echo "four-state: RTL from $rtl_dir (${#design[@]} files), TRACKS $tracks"
 fi
 
 work=${BUILD_DIR:-build/wpc}/four_state/$name

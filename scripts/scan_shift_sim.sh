@@ -9,7 +9,7 @@ fail() {
 }
 
 # Check the tools and inputs
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp timeout tclsh; do
   command -v $tool > /dev/null || fail "no $tool"
 done
 [[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
@@ -17,13 +17,35 @@ build=${BUILD_DIR:-build/wpc}
 netlist=${1:-$build/scan_stitch.v}
 report=${2:-$build/reports/scan_chains.txt}
 work=${3:-$build/scan_sim}
+reference=${4:-}
 bench=$(dirname "$0")/scan_shift_sim.sv
+trace=$(dirname "$0")/scan_chain_trace.tcl
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-for file in "$netlist" "$report" "$bench" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
+inputs=("$netlist" "$report" "$bench" "$trace" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram")
+if [[ -n $reference ]]; then
+  inputs+=("$reference")
+fi
+for file in "${inputs[@]}"; do
   [[ -f $file ]] || fail "no $file"
 done
 mkdir -p "$work"
+rm -f "$work/chains.txt" "$work/reference_chains.txt" "$work/scan_shift.vvp" "$work/simulation.log"
+
+# Trace the reference chains
+# A netlist given as the reference (the stitched one) is traced first. Any other file is
+# taken as the chain order written by an earlier trace.
+if [[ $reference == *.v ]]; then
+  tclsh "$trace" "$reference" "$report" "$work/reference_chains.txt" \
+    || fail "chains of the reference netlist $reference"
+  reference=$work/reference_chains.txt
+fi
+
+# Trace the chains of the netlist
+# The chain must match the report, and the reference flip-flop by flip-flop, with nothing
+# but buffers and delay cells between a Q and the next SCD.
+tclsh "$trace" "$netlist" "$report" "$work/chains.txt" ${reference:+"$reference"} \
+  || fail "chains of $netlist"
 
 # Take the chain lengths from the report
 awk '$1 ~ /^[0-9]+$/ && NF >= 3 { print $1, $3 }' "$report" > "$work/lengths.txt"
@@ -46,10 +68,12 @@ awk '
 grep -q 'parameter VERBOSE = 0' "$sram_copy" || fail "SRAM model copy still prints every access"
 
 # Compile the netlist with the cell and SRAM models
-# The SRAM model comes after the cell models, whose timescale it takes.
+# The SRAM model comes after the cell models, whose timescale it takes. Flip-flops get 1 ns
+# from clock to Q, because with none a leaf clock that passes more clock tree buffers than
+# its predecessor's samples the new Q in the same time step and the chain skips a stage.
 echo "scan_shift: compiling $netlist"
 start=$(date +%s)
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s scan_shift_sim -o "$work/scan_shift.vvp" \
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_sim -o "$work/scan_shift.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram_copy" "$netlist" "$bench" \
   > "$work/compile.log" 2>&1 || { grep error "$work/compile.log" | head -20; fail "compilation, see $work/compile.log"; }
 echo "scan_shift: compiled in $(( $(date +%s) - start )) s"
