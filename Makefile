@@ -483,6 +483,8 @@ SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(NUM_THREADS)
 ci:
 	@echo "ci: sign-off of the RTL, bench, coverage and mutants"
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	@echo "ci: sign-off of the eight-track bench and lock"
+	signoff run signoff/wpc8.toml -j $(NUM_THREADS) --only lock,design,bench --out build/wpc8/signoff/function
 	@echo "ci: flow through placement"
 	$(MAKE) checks detail_place PLACE_GPL_FLAGS="$(CI_GPL_FLAGS)"
 	@echo "ci: early sign-off of the constraints and taps on the placed database"
@@ -499,7 +501,7 @@ ci:
 	scripts/four_state_sim.sh
 	@echo "ci: measurement FIFO stress test"
 	scripts/fifo_stress.sh
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # Four-state reset simulation of the RTL
 four_state:

@@ -6,7 +6,8 @@ findings below were worked by hand. DR-20 to DR-25 come from a later reading of 
 of the revised specification, which changed the reset and FIFO schemes. DR-34 to DR-41 come
 from a review of the clock tree section (trunks, taps and leaves, run 009) from the requirements
 and the specification alone, and DR-42 to DR-47 from a review of the ECO's clock repair in the
-same way.
+same way. DR-48 to DR-53 come from a review of release 1.0, and DR-54 to DR-56 from the
+eight-track level.
 Each row names the test or run that covers it. A row stays open until that test or run exists
 and passes, and the status column names the run that closed it.
 
@@ -392,3 +393,57 @@ and passes, and the status column names the run that closed it.
        width in every mode and corner.
      - sign-off ``clocks`` and minimum pulse width in every mode and corner
      - closed: run 013, ``clocks`` 24 of 24
+   * - DR-48
+     - Global routing laid clock trunk and tap wire on met1 and met2 although the flow sets met3 and met4 for clocks (run 012: 1.1 mm of a clk_rww trunk, +0.7 ns).
+     - serious
+     - Cause: the router keeps a clock net on the clock layers only while it drives no register or macro clock pin, and the tap wires to the SRAM clock pins were such leaves (3.4 mm of met2 guides on run 017); 13 nets made by insert_buffer were not marked as clock nets. A macro clock pin over 200 um from its tap gets a clkbuf_16 beside it, and the tree stage marks every clock net.
+     - ``make clock_layers`` before and after, sign-off ``clocks`` and ``slack``
+     - closed: run 019, SRAM leaf guides 3404 to 503 um of met2, 0 nets unmarked
+   * - DR-49
+     - Merged late leaves left their tap and repeater cells on the trunk as unconnected loads.
+     - minor
+     - The ECO deletes every cell that drives nothing, with the diodes of its output net, and then the cells that only fed it.
+     - count of cells that drive nothing in the final database
+     - closed: run 019, 0 cells, against 7 in run 017
+   * - DR-50
+     - ``make scan_shift`` simulated the stitched netlist, so the ECO's buffers and delay cells on scan paths were not simulated.
+     - serious
+     - The chains of the final netlist are traced from each scan_in to its scan_out, held flip-flop by flip-flop to the stitched order with only buffers and delay cells between, and shifted.
+     - ``make scan_shift_final``, which fails on a swapped chain list or an inverter on a scan path
+     - closed for wpc: run 019, 16 chains pass
+   * - DR-51
+     - The release records gave slacks but no paths.
+     - minor
+     - ``make worst_paths`` writes the worst setup path at ss and hold path at ff of each mode with start, end, clocks, insertion and main stages.
+     - ``runs/019-worst-paths.txt``
+     - closed for wpc: run 019
+   * - DR-52
+     - Sign-off counted 17,460 excepted endpoints against 30,556 timed, with no account by constraint.
+     - minor
+     - The specification's section on timing exceptions counts the endpoints of every exception by mode and shows that none is a synchronous path inside one clock. Each bound and its hold cut are counted apart, so the sum counts every endpoint twice.
+     - ``make exceptions`` against sign-off's ``excepted_endpoints``
+     - closed: run 017 matches exactly (17,460); run 019 gives 17,496 in both
+   * - DR-53
+     - The README gave 38,009 cells after synthesis and sign-off's ``synth_cells`` 39,773.
+     - minor
+     - 38,009 are logic cells (sign-off's ``logic_cells``), and 39,773 counts the 1,744 buffers and 20 tie cells too. The README says which is which.
+     - sign-off ``size``
+     - closed: run 019
+   * - DR-54
+     - Eight macros in two columns of four leave the channels at 109% of plan, and global routing overflowed over the second column.
+     - serious
+     - Margins given to the channels, a wider read-write channel and a thinner placement; global routing then leaves 187 overflows to detailed routing.
+     - runs 020 to 023, detailed routing violations
+     - open: 187 overflows left at global routing
+   * - DR-55
+     - The insertion limit of 3.5 ns leaves about 0.3 ns for the longer trunk of the larger die.
+     - serious
+     - The same stages as at seven tracks: the express inverter drives the longer wire to the node, and the budget is checked on the tree database before routing.
+     - ``make clock_report`` on the tree database and on the extracted layout
+     - open: 3.145 ns on run 020's tree database, not yet routed
+   * - DR-56
+     - The locked bench reads the track count from the ID register and can't be given a parameter.
+     - minor
+     - The top's TRACKS parameter defaults to the define WPC_TRACKS (7), and design8.json passes 8.
+     - sign-off ``bench`` with signoff/wpc8.toml, in CI
+     - closed: 659.96 Mb/s, 8 tracks, latency 8

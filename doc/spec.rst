@@ -844,6 +844,91 @@ cut and the 6 lines of case analysis.
 You can count them again on a routed database with ``make exceptions``, which writes the table
 of every command to ``build/wpc/reports/exceptions.txt``.
 
+Eight-track level
+-----------------
+
+The level ``wpc8`` is the same top module built with ``TRACKS`` = 8 for a 32-track head that
+four blocks serve. Its ports are those of ``wpc`` with eight tracks' width of ``fmt_data``,
+``drv_data``, ``rb_sample`` and ``rb_bit``, and its clocks, modes, corners and limits are the
+same, except that the bench must show eight tracks and at least 659 Mb/s, and the die area must
+lie between 7,380,000 and 7,840,000 um2. The track count comes from the define ``WPC_TRACKS``,
+which ``design8.json`` sets, because the testbench does not override parameters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wpc``
+     - ``wpc8``
+   * - tracks, SRAM macros
+     - 7, 7
+     - 8, 8
+   * - throughput on the bench
+     - 577.46 Mb/s
+     - 659.96 Mb/s
+   * - latency, bit to driver pin
+     - 8 cycles on every track
+     - 8 cycles on every track
+   * - logic cells at first synthesis
+     - 38,009
+     - 43,433
+   * - cells with buffers and ties
+     - 39,773
+     - 45,471
+   * - flip-flops
+     - 4,675
+     - 5,297
+   * - scan chains, longest
+     - 16, 315
+     - 16, 360
+   * - die, 45% of the core less the notch
+     - 3246.68 x 2029.12 um
+     - 3468.40 x 2167.84 um, 7.52 mm2
+   * - notch
+     - 1298.58 x 913.92 um
+     - 1387.36 x 976.48 um
+
+The plan estimated about 37,000 cells for the block. At eight tracks the first synthesis gives
+43,433 logic cells, 17% over that estimate, and each track adds about 5,400 logic cells and
+622 flip-flops. The planned size of ``wpc8`` is therefore 43,500 cells; the locked ceiling of
+74,000 stands. The outline follows from the scan-inserted cell area with the 25% growth
+allowance, as at seven tracks.
+
+The scan chains keep their rule: 16 chains, each within one domain, in proportion to the
+domain's flip-flops. At eight tracks clk_wr has 2,201 flip-flops on seven chains of 314 and 315,
+clk_rww 2,517 on seven chains of 359 and 360, and clk_cfg 560 on two chains of 280.
+
+Floorplan of the eight-track level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two arrangements were placed (run 018): two columns of four rows, which is the arrangement
+rule of the floorplan script, and two columns of three rows with a third column of two macros
+above the notch. Two columns of four gave the shorter read-data wires (1488 um at most from an
+SRAM's read pins to its shaper, against 1602 um), the shorter clock path to the farthest macro
+(2700 um from the clk_wr port, against 3178 um), the better slack at placement (+2.13 ns on
+clk_wr, against +1.15 ns) and less congestion (5,393 overflows in a global route of the signal
+nets, against 8,160), so it is used. The third column stands across the middle of the die, where
+every east-west trunk and bus passes.
+
+Four rows take most of the height, so the channels between them came to 109% of plan, and the
+east-west traffic of all eight tracks overflowed in and over the second column. The level
+therefore gives the 80 um margins above and below the stack to the channels
+(``FLOOR_CHANNEL_MARGIN`` 20), plans the read-write channel at 180 um, and places at a density
+of 0.42. The channels then measure 103, 232 and 103 um. Global routing leaves 187 overflows, on
+met3 at the mouths of the read-write channel, to detailed routing (runs 020 to 023).
+
+Clock budget of the eight-track level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees keep the stages of ``wpc``: port driver and clock gate, test multiplexer, express
+inverter, local driver, tap, leaf, and delay cells only on paths that arrive early. clk_wr enters
+on the west edge at 992 um and runs east along the read-write channel at 1070 um, clk_rww at
+1105 um, and clk_cfg runs south at 2690 um. The die is 7% longer on each side, so the express
+wire to the node grows by about 0.1 mm and the budget of 3.08 ns at seven tracks grows by about
+0.1 ns. On the tree database of run 020, with estimated wires at ss, clk_wr reached its latest
+sink in 3.145 ns and clk_rww in 2.653 ns, with skews of 0.328 and 0.331 ns and a clk_wr to
+clk_cfg skew of 0.449 ns.
+
 Power
 -----
 

@@ -1,16 +1,30 @@
 # Flow settings of wpc8: the block at eight tracks, with eight SRAM macros
-# Read after flow/settings.mk, whose settings these replace.
+# Read after flow/settings.mk, whose settings these replace. The order of the lines is part of
+# each stage's inputs.
 
 export TRACKS := 8
 
-# Macro rows of the stack, 0 for the arrangement rule of the floorplan script
-export FLOOR_MACRO_ROWS := 4
-
+# Two columns of four macros
 # Four rows leave the channels at 109% of plan, where three rows at seven tracks left 208%, and
-# placement overflowed the channels inside the stack horizontally (5,393 global routing
-# overflows, run 018). The margins above and below the stack give their height to the channels.
+# global routing overflowed in and over the second column, where the east-west traffic of every
+# track passes (7,188 overflows, run 020). The margins above and below the stack give their
+# height to the channels (610 left, run 021).
+export FLOOR_MACRO_ROWS := 4
 export FLOOR_CHANNEL_MARGIN := 20
 
 # Trunks in the read-write channel between the second and third macro rows, and the clk_cfg
 # trunk in the east logic above the notch, at the same share of the die as at seven tracks
 export CTS_TRUNK_LINES := clk_wr_core h 1070 clk_rww_core h 1105 clk_cfg_core v 2690
+
+# Spread the cells thinner
+# met1 and met2 carried 73% of run 020's overflow, and the cells of the channels use them for
+# their pins (291 left, run 022).
+export PLACE_DENSITY := 0.42
+
+# Widen the read-write channel, which held the overflow that was left
+export FLOOR_CHANNEL_RW := 180
+
+# Leave the last overflow to detailed routing
+# With the changes above 187 overflows remained (run 023), 156 of them on met3 at the mouths of
+# the read-write channel. Detailed routing reports every violation that it can't clear.
+export ROUTE_ALLOW_CONGESTION := 1

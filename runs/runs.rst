@@ -2,7 +2,7 @@ Runs of wpc
 ===========
 
 ``signoff run signoff/wpc.toml --record`` writes ``runs/signoff.csv``, the main figures of the
-last whole sign-off run (run 016), against which later runs are compared.
+last whole sign-off run of each level (run 019 for wpc), against which later runs are compared.
 
 Slack figures are at ss_100C_1v60 in mode func, with ideal clocks, 5% derates and 10% on the
 SRAMs, on the placed design unless the stage says otherwise. TNS is the sum over clk_wr,
@@ -183,3 +183,73 @@ rests on its typical-only model and is an estimate.
      - 0
      - 48,908 cells; ``SIGNOFF PASS``, every project script passes
      - 016-signoff
+   * - 017
+     - 7
+     - clean checkout of release 1.0, ``make signoff``
+     - +0.56 / +2.35 extracted, func / shift
+     - 0
+     - func +0.38 / +0.15 / +0.07, shift +0.38 / +0.14 / +0.05
+     - 0
+     - 0
+     - final database equal to run 016's; ``SIGNOFF PASS``
+     - 017-clean-release-build
+   * - 018
+     - 8
+     - two floorplans, detailed placement, global route for timing
+     - A +2.13 / +3.00 / +4.03, at global route -1.10 / +1.17 / +2.24; B +1.15 / +3.27 / +4.64, at global route -3.81 / -1.51 / +3.77
+     - not recorded
+     - not judged
+     - A 5,393, B 8,160
+     - not run
+     - 43,433 logic cells, die 3468.40 x 2167.84 um; A taken
+     - 018-eight-track-floorplans
+   * - 019
+     - 7
+     - tree stage onwards with SRAM clock pin buffers, ECO setup repair, ``make signoff``, ``signoff run --record``
+     - +0.093 / +2.355 extracted, func / shift
+     - 0
+     - ff func +0.060, shift +0.055
+     - 0
+     - 0
+     - 48,443 cells; ``SIGNOFF PASS``, every project script passes
+     - 019-clock-layers-and-setup-repair
+   * - 020
+     - 8
+     - arrangement A through global route
+     - not reached
+     - not reached
+     - not judged
+     - 7,188, stopped
+     - not run
+     -
+     - 020-eight-track-routing
+   * - 021
+     - 8
+     - margins given to the channels, through global route
+     - not reached
+     - not reached
+     - not judged
+     - 610, stopped
+     - not run
+     - channels at 149% of plan
+     - 020-eight-track-routing
+   * - 022
+     - 8
+     - run 021 with placement density 0.42
+     - not reached
+     - not reached
+     - not judged
+     - 291, stopped
+     - not run
+     -
+     - 020-eight-track-routing
+   * - 023
+     - 8
+     - run 022 with a read-write channel of 180 um in the plan
+     - not reached
+     - not reached
+     - not judged
+     - 187, stopped
+     - not run
+     - channels at 129% of plan
+     - 020-eight-track-routing

@@ -6,77 +6,89 @@ looks up a precompensation entry for every transition in a per-track SRAM, adds 
 per-polarity offsets and drives a 16-bit word per track to the write driver at 82.5 MHz. A
 read-back path on its own clock measures the timing error of each written transition and
 adapts the table entries. A host reaches tables, accumulators and status over AXI4-Lite.
-The block is built at seven tracks (`TRACKS` = 7), so it carries 577.5 Mb/s.
+
+The same RTL is built at two levels, with the same top module, ports, clocks, modes and
+corners. The define `WPC_TRACKS` sets the track count, and `make LEVEL=wpc8` selects the
+eight-track level.
+
+| Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
+|---|---|---|---|---|---|---|
+| `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 |
+| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off, routing in progress |
+
+## wpc, seven tracks
 
 ![Routed layout at seven tracks](doc/images/layout.png)
 
-The picture shows the routed layout of run 016 without its filler cells, power grid and
+The picture shows the routed layout of run 019 without its filler cells, power grid and
 signal wires: seven SRAM macros in the west part, logic in the channels and east of the
 macros, the clock trunks, taps and leaves of clk_wr, clk_rww and clk_cfg on met1 to met4, and
 the south-east notch kept free for the read front end. `make image` writes it.
 
-## Status
-
-The block is **signed off**. On run 016, `signoff run signoff/wpc.toml --release` gave
-`SIGNOFF PASS` (32 checks passed, `frozen` and `levels` not applicable), and every project
-script of `make signoff` passed. Run 016 is the ECO and every later stage of commit `ad2ed61` on
-run 010's detailed routing, in a build folder that started as a copy of run 010's. A clean
-checkout of the same commit, built with `make NUM_THREADS=6` from an empty build folder (the
-build of runs 014 and 015, continued as commits landed), gave the same final database, DEF
-and netlist bit for bit, and a GDS that differs only in its time stamps. The plain `signoff
-run` of run 016 failed only because nothing was left under the pending slew row; that row and
-the `clock_report` row were removed before the release run, and `signoff/pending` is empty.
-Flat timing is the sign-off timing, since the block has one level. The figures below come
-from run 016 unless the row names another run; the release is tagged `v1.0`
-(`doc/release-1.0.rst`).
+The block is **signed off**. Run 019 rebuilt it from the clock tree stage at commit `6fda968`,
+with the SRAM clock pins buffered in the tree, every clock net marked, dangling cells swept
+and the ECO's setup repair (`runs/019-clock-layers-and-setup-repair.rst`). In this
+repository, on run 019's build, `signoff run signoff/wpc.toml --record` gave `SIGNOFF PASS wpc:
+31 passed; not applicable: frozen, levels, record` and wrote `runs/signoff.csv`, and every
+project script of `make signoff` passed. Release 1.0 (run 016, tag `v1.0`) is the earlier
+layout. The figures below come from run 019 unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | tracks x 82.5 Mb/s | 577.46 Mb/s at 7 tracks | bench `workload` |
 | Latency, bit to driver pin | at most 9 cycles, equal on all tracks | 8 cycles on every track | bench `latency` |
-| Cells | about 37,000 (ceiling 74,000) | 38,009 logic cells after synthesis, 48,908 placed with fillers left out | sign-off `size`, `placement` |
-| Setup slack, ss, every mode | not negative | +0.56 ns (func and capture), +2.35 ns (shift) | sign-off `slack` |
-| Hold slack, func, ss / tt / ff | not negative | +0.38 / +0.15 / +0.07 ns | sign-off `slack` |
-| Hold slack, shift, ss / tt / ff | not negative | +0.38 / +0.14 / +0.05 ns | sign-off `slack` |
+| Cells | about 37,000 (ceiling 74,000) | 38,009 logic cells after synthesis (sign-off's `logic_cells`; its `synth_cells` of 39,773 also counts 1,744 buffers and 20 tie cells), 48,443 placed with fillers left out | sign-off `size`, `make outline` |
+| Setup slack, ss, every mode | not negative | +0.093 ns (func and capture), +2.355 ns (shift) | sign-off `slack` |
+| Hold slack, ff, func / shift | not negative | +0.060 / +0.055 ns | sign-off `slack`, `make worst_paths` |
 | Slew and load | 0.75 ns, and each pin's load limit | no pin over at ss, tt or ff | sign-off `electrical` |
-| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.19 / 2.75 ns | `make clock_report`, extracted |
-| Skew in each domain, ss | at most 0.6 ns | 0.51 / 0.38 / 0.32 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
-| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.52 ns | `make clock_report`, extracted |
-| `drv_data` register skew, ss | at most 0.4 ns | 0.32 ns | `make clock_report`, extracted |
-| Port register spread, ss | within 0.45 ns | 0.39 / 0.20 / 0.26 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
+| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.205 / 2.735 ns | `make clock_report`, extracted |
+| Skew in each domain, ss | at most 0.6 ns | 0.531 / 0.457 / 0.344 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
+| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.556 ns | `make clock_report`, extracted |
+| `drv_data` register skew, ss | at most 0.4 ns | 0.277 ns | `make clock_report`, extracted |
+| Port register spread, ss | within 0.45 ns | 0.445 / 0.307 / 0.262 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
 | Clocks at tt and ff | the same limits | every measure passes | `make clock_report`, extracted |
 | Outline | 1.6:1 with a 40% x 45% south-east notch | 3246.68 x 2029.12 um, 1.600, notch 40.0% x 45.0% | run 004 |
 | Utilization | 45% of the core less the notch | 45.5% routed | `make outline` |
-| Outline that 45% gives | within 2% of 3260.40 x 2037.75 um (locked goal on the area) | 3265.52 x 2040.95 um; the present outline, 6.588 mm2, lies within the goal | `make outline`, sign-off `goals` |
-| IR drop | under 3% per rail | 0.46% (8.2 mV), fed at the met5 strap ends on the west and east edges | sign-off `ir` |
+| Outline that 45% gives | within 2% of 3260.40 x 2037.75 um (locked goal on the area) | 3264.82 x 2040.51 um; the present outline, 6.588 mm2, lies within the goal | `make outline`, sign-off `goals` |
+| IR drop | under 3% per rail | 0.46% (8.2 mV) | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0, clean, 0 nets | sign-off `drc`, `lvs`, `antenna` |
 | RTL against the final netlist | every register paired and proved | 7 of 7 items | sign-off `rtl` |
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Planted faults | each caught | 3 of 3 | sign-off `faults` |
-| Scan chains | 16, balanced, each within one domain | 16 chains of 379 bits shifted, on the stitched netlist | `make scan_shift` |
+| Scan chains | 16, balanced, each within one domain | 16 chains of 379 bits shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make scan_shift`, `make scan_shift_final` |
 | Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make capture_pulse`, `make capture_pulse_sdf` |
-| Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL and on the final netlist, gain, clamp and drop counts crossing | `make four_state`, `make four_state_netlist` |
+| Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL and on the final netlist | `make four_state`, `make four_state_netlist` |
 | Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass, abstract trial passes | `make handoff`, `make abstract_trial` |
 
-Closed: specification, interface and review table; reference model and testbench; RTL of
-every unit at full size; SDC of the three modes; the flow from RTL to GDS with scan chains,
-clock trunks, routing, the ECO stage with its clock repair, fill and stream-out; the clock
-limits (insertion, skews and spreads at every corner); slew and load; the whole sign-off run;
-scan shift, capture pulse (with and without delays), four-state (RTL and netlist) and FIFO
-stress simulations; the clock measurement script; hand-off views with their checks and the
-abstract trial; tests that catch the three planted faults.
+The worst paths of each mode, with their main stages, are in `runs/019-worst-paths.txt`
+(`make worst_paths`). The worst setup path runs from the RW port of track 4's SRAM through 16
+repeaters to `g_track[4].u_adapt/read_word[26]`, and the ECO's setup repair holds it at
++0.093 ns. Its margin and the clk_wr port register spread (5 ps inside the limit) are the
+tightest figures of the layout.
 
-Open: nothing in `signoff/pending`. The `wpc_host` line 193 mutant survives, with its own
-equivalence proof. Weaknesses that stay listed: global routing does not always keep the clock
-trunk and tap nets on met3 and met4, the clock layers that the flow sets (in run 012 a small
-change elsewhere moved 1.1 mm of a clk_rww trunk's guides onto met1 and cost 0.7 ns at ss);
-the ECO's clock repair makes up for it on the routed layout, but the cause in the router was
-not found. `make scan_shift` simulates the chains of the stitched netlist ahead of routing,
-so the ECO's hold buffers on scan paths are timed by sign-off but not simulated. SRAM paths
-rest on the macro's typical-only timing model, so their slacks are estimates.
-The RTL was frozen at commit `c0091d4` and changed once since, for the handshake reset that
-the four-state netlist simulation asked for (commit `a343ade`).
+## wpc8, eight tracks
+
+`wpc8` is the same top at `TRACKS` = 8, with eight SRAM macros in two columns of four, for the
+32-track head that four blocks serve. The bench passes at eight tracks (659.96 Mb/s, latency 8
+cycles on every track, run in CI) and so does the four-state simulation of its RTL (63 of 63
+checks). First synthesis gives 43,433 logic cells (45,471 cells), and the 45% outline is 3468.40
+by 2167.84 um, 7.52 mm2, inside the locked goal of 7.38 to 7.84 mm2. Runs 018 and 020 to 023
+chose the arrangement and widened its channels until global routing came down from 7,188
+overflows to 187. The tree database of the first arrangement met the clock limits on the
+placement estimate (clk_wr insertion 3.145 ns at ss). Routing and sign-off are not finished:
+see the open items below.
+
+## Open items
+
+- `wpc8` has no routed layout, sign-off run or hand-off views yet, and release 1.1 is not made.
+- The `wpc_host` line 193 mutant survives, with its own equivalence proof.
+- SRAM paths rest on the macro's typical-only timing model, so their slacks are estimates.
+- Two SRAM clock pins within 200 um of their taps keep a leaf wire that global routing may lay
+  on met1 and met2 (about 340 um of met2 guides in run 019).
+- The RTL was frozen at commit `c0091d4` and changed since for the handshake reset that the
+  four-state netlist simulation asked for (commit `a343ade`) and for the `WPC_TRACKS` define
+  of the eight-track level (commit `8781452`).
 
 ## Tools
 
@@ -90,10 +102,15 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: checks the tools and runs `make ci` |
-| `make ci` | sign-off of design, bench, coverage and mutants, flow through placement, constraint and supply checks, `signoff run --early`, the floorplan check, the scan shift simulation, the model check and the four-state simulation |
+| `make ci` | sign-off of design, bench, coverage and mutants, the eight-track bench and the lock, flow through placement, constraint and supply checks, `signoff run --early`, the floorplan check, the scan shift simulation, the model check and the four-state simulation |
+| `make LEVEL=wpc8 ...` | any target below for the eight-track level, in `build/wpc8` with `signoff/wpc8.toml` |
 | `make` | every stage to the GDS, with checks, simulations, picture and hand-off views |
 | `make synth` ... `make gds` | one stage (synth, floorplan, pdn, scan, global_place, scan_stitch, detail_place, cts, global_route, detail_route, eco, final, gds); each saves a database under `build/wpc/` |
 | `make signoff` | the whole `signoff run`, then the project's own scripts below on the final layout; any failure fails the target |
+| `make scan_shift_final` | traces the chains of the final netlist, holds them to the stitched order and shifts a pattern through every one |
+| `make clock_layers` | clock wire per layer for tree and leaf nets on the global routing and final databases |
+| `make worst_paths` | worst setup path at ss and hold path at ff of each mode, with start, end, clocks and main stages |
+| `make exceptions` | endpoints that each timing exception covers in every mode |
 | `make clock_report` | insertion delay, skews and port register spread at every corner on the extracted layout (`CLOCK_SPEF=none` takes the placement estimate) |
 | `make outline` | routed cell, tap and macro area and the outline that 45% utilization gives |
 | `make capture_pulse` | capture pulse simulation of the final netlist over 200 trigger phases |
@@ -112,7 +129,7 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 
 A stage is redone when the content of its inputs or settings changes, not their dates.
 `NUM_THREADS` (default 8) is pinned so that runs repeat exactly, and it is one of the settings,
-so a different value redoes every stage. Runs 015 and 016 used `make NUM_THREADS=6`; on six threads the
+so a different value redoes every stage. Runs 015 to 019 used `make NUM_THREADS=6`; on six threads the
 chain from synthesis to the GDS takes about an hour and a half, most of it in global
 placement, detailed routing and the three ECO rounds.
 
