@@ -432,15 +432,15 @@ and passes, and the status column names the run that closed it.
    * - DR-54
      - Eight macros in two columns of four leave the channels at 109% of plan, and global routing overflowed over the second column.
      - serious
-     - Margins given to the channels, a wider read-write channel and a thinner placement; global routing then leaves 187 overflows to detailed routing.
-     - runs 020 to 023, detailed routing violations
-     - open: 187 overflows left at global routing
+     - Margins given to the channels, a wider read-write channel, a thinner placement, and the whole of met3 and met4 for global routing.
+     - runs 020 to 024, detailed routing violations
+     - open: global routing ends without overflow (run 024); detailed routing not finished
    * - DR-55
      - The insertion limit of 3.5 ns leaves about 0.3 ns for the longer trunk of the larger die.
      - serious
      - The same stages as at seven tracks: the express inverter drives the longer wire to the node, and the budget is checked on the tree database before routing.
      - ``make clock_report`` on the tree database and on the extracted layout
-     - open: 3.145 ns on run 020's tree database, not yet routed
+     - open: 3.230 ns on run 023's tree database at ss, every measure passing there; not yet routed
    * - DR-56
      - The locked bench reads the track count from the ID register and can't be given a parameter.
      - minor

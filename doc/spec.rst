@@ -914,8 +914,8 @@ Four rows take most of the height, so the channels between them came to 109% of 
 east-west traffic of all eight tracks overflowed in and over the second column. The level
 therefore gives the 80 um margins above and below the stack to the channels
 (``FLOOR_CHANNEL_MARGIN`` 20), plans the read-write channel at 180 um, and places at a density
-of 0.42. The channels then measure 103, 232 and 103 um. Global routing leaves 187 overflows, on
-met3 at the mouths of the read-write channel, to detailed routing (runs 020 to 023).
+of 0.42. The channels then measure 103, 232 and 103 um, and global routing, given the whole of
+met3 and met4, ends without overflow (runs 020 to 024).
 
 Clock budget of the eight-track level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -925,9 +925,9 @@ inverter, local driver, tap, leaf, and delay cells only on paths that arrive ear
 on the west edge at 992 um and runs east along the read-write channel at 1070 um, clk_rww at
 1105 um, and clk_cfg runs south at 2690 um. The die is 7% longer on each side, so the express
 wire to the node grows by about 0.1 mm and the budget of 3.08 ns at seven tracks grows by about
-0.1 ns. On the tree database of run 020, with estimated wires at ss, clk_wr reached its latest
-sink in 3.145 ns and clk_rww in 2.653 ns, with skews of 0.328 and 0.331 ns and a clk_wr to
-clk_cfg skew of 0.449 ns.
+0.1 ns. On the tree database of run 023, with estimated wires at ss, clk_wr reaches its latest
+sink in 3.230 ns and clk_rww in 2.583 ns, with skews of 0.328 and 0.317 ns and a clk_wr to
+clk_cfg skew of 0.377 ns. The routed figures are not measured yet.
 
 Power
 -----

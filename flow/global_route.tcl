@@ -18,14 +18,7 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(PLACE_LAYER_ADJUST) {
 }
 
 # Route
-# A level that sets ROUTE_ALLOW_CONGESTION lets global routing and each incremental route after
-# repair end with a little overflow, which detailed routing then clears.
-set congestion {}
-if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-  set congestion -allow_congestion
-}
-global_route -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose \
-  {*}$congestion
+global_route -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
 puts "global_route: timing on the routed estimate, before repair"
 report_worst_slack -max
@@ -42,8 +35,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 legalize
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file [file join $reports global_route_repair.rpt] \
-  {*}$congestion
+global_route -end_incremental -congestion_report_file [file join $reports global_route_repair.rpt]
 
 # Repair antennas
 repair_antennas $::env(ROUTE_DIODE_CELL) -iterations $::env(ROUTE_ANTENNA_ITERATIONS)
@@ -64,8 +56,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   legalize
   check_placement -verbose
   global_connect
-  global_route -end_incremental -congestion_report_file [file join $reports global_route_round$round.rpt] \
-    {*}$congestion
+  global_route -end_incremental -congestion_report_file [file join $reports global_route_round$round.rpt]
 }
 
 # Report
@@ -104,8 +95,7 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
 legalize
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file [file join $reports global_route_shift.rpt] \
-  {*}$congestion
+global_route -end_incremental -congestion_report_file [file join $reports global_route_shift.rpt]
 estimate_parasitics -global_routing
 puts "global_route: shift hold after repair"
 report_worst_slack -min

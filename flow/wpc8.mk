@@ -24,7 +24,9 @@ export PLACE_DENSITY := 0.42
 # Widen the read-write channel, which held the overflow that was left
 export FLOOR_CHANNEL_RW := 180
 
-# Leave the last overflow to detailed routing
-# With the changes above 187 overflows remained (run 023), 156 of them on met3 at the mouths of
-# the read-write channel. Detailed routing reports every violation that it can't clear.
-export ROUTE_ALLOW_CONGESTION := 1
+# Give global routing the whole of met3 and met4
+# With the changes above 187 overflows remained (run 023), 156 of them on met3 and 26 on met4 at
+# the mouths of the read-write channel, where the clock trunks also run. The 10% that the
+# layer adjustment kept back on those layers for seven tracks ends it (run 024). Placement does
+# not read the adjustment.
+export PLACE_LAYER_ADJUST := 0.45 0.35 0.00 0.00

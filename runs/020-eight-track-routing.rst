@@ -1,4 +1,4 @@
-Runs 020 to 023: routing the eight-track floorplan
+Runs 020 to 024: routing the eight-track floorplan
 ==================================================
 
 Arrangement A of run 018 went on to the clock tree and global routing with
@@ -47,7 +47,28 @@ Each later run put one fix on the run before, judged by the flow's own global ro
      - 187 (met3 156, met4 26, met2 5)
 
 Run 021 gave no overflow to the read channels, so the read-write channel, which also carries
-the clk_wr and clk_rww trunks on the clock layers, was widened. Run 023's placement then goes on
-with global routing allowed to end with its overflow (``ROUTE_ALLOW_CONGESTION``), which
-detailed routing must clear. That setting changes no result of wpc, whose global routing ends
-without overflow: the global routing database of run 019 came out the same with the new script.
+the clk_wr and clk_rww trunks on the clock layers, was widened.
+
+Letting global routing end with run 023's overflow and leaving it to detailed routing did not
+work: the first ``repair_design`` after global routing routes its changes incrementally and
+stopped on GRT-0232 (routing congestion too high). That attempt was dropped with its script
+change.
+
+Run 024 gives global routing the whole of met3 and met4 (``PLACE_LAYER_ADJUST`` 0.45 0.35 0.00
+0.00), which at seven tracks kept back 10% on each. Placement does not read the adjustment, so
+run 023's placement and clock tree stand, and global routing was run on them with the new
+setting. Run 023's tree database also meets the clock limits on the placement estimate at ss:
+clk_wr insertion 3.230 ns, clk_rww 2.583 ns, skews 0.328 / 0.317 / 0.282 ns, clk_wr to clk_cfg
+0.377 ns, ``drv_data`` register skew 0.204 ns, port register spreads 0.204 / 0.280 / 0.075 ns,
+and every measure passes at tt and ff. Global routing ended without overflow after 41 extra
+iterations:
+
+.. code-block:: text
+
+   Total          2544011        526266           20.69%             0 /  0 /  0
+
+On the routed estimate after repair the worst setup slack is -2.26 ns at ss, TNS -4.58 ns, on
+three SRAM read paths to the shaper (tracks 6 and 4). Of the -2.26 ns path, one repeater stage
+takes 1.98 ns, which points at a long or detoured wire in the estimate. At seven tracks the same
+estimate read -0.50 ns and the extracted layout, after the ECO, +0.09 ns. Hold is +0.07 ns in
+func and +0.05 ns in shift.

@@ -253,3 +253,13 @@ rests on its typical-only model and is an estimate.
      - not run
      - channels at 129% of plan
      - 020-eight-track-routing
+   * - 024
+     - 8
+     - run 023's tree, global route with the whole of met3 and met4
+     - -2.26 at global route, SRAM read to shaper
+     - -4.58
+     - func +0.07, shift +0.05 at global route
+     - 0
+     - not run
+     - detailed routing started
+     - 020-eight-track-routing

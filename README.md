@@ -14,7 +14,7 @@ eight-track level.
 | Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
 |---|---|---|---|---|---|---|
 | `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 |
-| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off, routing in progress |
+| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off: globally routed, run 024 |
 
 ## wpc, seven tracks
 
@@ -73,11 +73,12 @@ tightest figures of the layout.
 32-track head that four blocks serve. The bench passes at eight tracks (659.96 Mb/s, latency 8
 cycles on every track, run in CI) and so does the four-state simulation of its RTL (63 of 63
 checks). First synthesis gives 43,433 logic cells (45,471 cells), and the 45% outline is 3468.40
-by 2167.84 um, 7.52 mm2, inside the locked goal of 7.38 to 7.84 mm2. Runs 018 and 020 to 023
-chose the arrangement and widened its channels until global routing came down from 7,188
-overflows to 187. The tree database of the first arrangement met the clock limits on the
-placement estimate (clk_wr insertion 3.145 ns at ss). Routing and sign-off are not finished:
-see the open items below.
+by 2167.84 um, 7.52 mm2, inside the locked goal of 7.38 to 7.84 mm2. Runs 018 and 020 to 024
+chose the arrangement, widened its channels and gave global routing the whole of met3 and met4,
+until global routing ended without overflow (from 7,188 overflows in run 020). Run 023's tree database meets every clock limit on the placement estimate
+(clk_wr insertion 3.230 ns at ss). On run 024's global routing estimate
+three SRAM read paths to the shaper miss setup at ss, by up to 2.26 ns. Detailed routing, the
+ECO and sign-off of `wpc8` are not finished: see the open items below.
 
 ## Open items
 
