@@ -263,3 +263,13 @@ rests on its typical-only model and is an estimate.
      - not run
      - detailed routing started
      - 020-eight-track-routing
+   * - 025
+     - 8
+     - run 024 through ECO, GDS, ``signoff run --record``, project scripts
+     - +0.052 extracted, func
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - ``SIGNOFF FAIL``: antenna 1 net, clk_rww trunk slew 0.99 ns, clk_rww skew 0.80 ns
+     - 025-eight-track-signoff

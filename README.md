@@ -14,7 +14,7 @@ eight-track level.
 | Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
 |---|---|---|---|---|---|---|
 | `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 |
-| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off: globally routed, run 024 |
+| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off: run 025 fails antenna, clocks and electrical |
 
 ## wpc, seven tracks
 
@@ -77,12 +77,14 @@ by 2167.84 um, 7.52 mm2, inside the locked goal of 7.38 to 7.84 mm2. Runs 018 an
 chose the arrangement, widened its channels and gave global routing the whole of met3 and met4,
 until global routing ended without overflow (from 7,188 overflows in run 020). Run 023's tree database meets every clock limit on the placement estimate
 (clk_wr insertion 3.230 ns at ss). On run 024's global routing estimate
-three SRAM read paths to the shaper miss setup at ss, by up to 2.26 ns. Detailed routing, the
-ECO and sign-off of `wpc8` are not finished: see the open items below.
+three SRAM read paths to the shaper miss setup at ss, by up to 2.26 ns. The routed layout of run 025 passes
+setup (+0.052 ns) and hold, DRC, LVS and 24 other checks, but sign-off fails on the clk_rww
+trunk (0.99 ns of slew into ten taps, skew 0.80 ns), one antenna net, and the abstract's strap
+check (`runs/025-eight-track-signoff.rst`).
 
 ## Open items
 
-- `wpc8` has no routed layout, sign-off run or hand-off views yet, and release 1.1 is not made.
+- `wpc8` is not signed off (run 025: clk_rww trunk slew and skew, one antenna net, abstract strap check), and release 1.1 is not made.
 - The `wpc_host` line 193 mutant survives, with its own equivalence proof.
 - SRAM paths rest on the macro's typical-only timing model, so their slacks are estimates.
 - Two SRAM clock pins within 200 um of their taps keep a leaf wire that global routing may lay
