@@ -127,15 +127,27 @@ proc to_xy {u w} {
   return [expr {$::orientation eq "h" ? [list $u $w] : [list $w $u]}]
 }
 
-set segment [expr {$::env(CTS_TRUNK_SEGMENT) * $dbu}]
 set tap_span [expr {$::env(CTS_TAP_SPAN) * $dbu}]
 set leaf_span [expr {$::env(CTS_LEAF_SPAN) * $dbu}]
+
+# A trunk may have a segment of its own (CTS_TRUNK_SEGMENTS: net and length in um)
+set segments [dict create]
+if {[info exists ::env(CTS_TRUNK_SEGMENTS)]} {
+  foreach {net_name length} $::env(CTS_TRUNK_SEGMENTS) {
+    if {[lsearch -exact $::env(CTS_TRUNK_LINES) $net_name] < 0} {
+      error "clock_tree: CTS_TRUNK_SEGMENTS names $net_name, which has no trunk line"
+    }
+    dict set segments $net_name [expr {$length * $dbu}]
+  }
+}
 
 foreach {net_name orientation line} $::env(CTS_TRUNK_LINES) {
   set root_net [$block findNet $net_name]
   if {$root_net eq "NULL"} {
     error "clock_tree: no net $net_name"
   }
+  set segment [expr {[dict exists $segments $net_name] ? [dict get $segments $net_name] \
+    : $::env(CTS_TRUNK_SEGMENT) * $dbu}]
   set line [expr {round($line * $dbu)}]
 
   # Collect the sinks and free them from the root net

@@ -30,3 +30,11 @@ export FLOOR_CHANNEL_RW := 180
 # layer adjustment kept back on those layers for seven tracks ends it (run 024). Placement does
 # not read the adjustment.
 export PLACE_LAYER_ADJUST := 0.45 0.35 0.00 0.00
+
+# Split the clk_rww trunk's western arm at a second node
+# The arm reached about 1.45 mm from the root in one stretch, so the local driver of its
+# farthest run of taps drove 1.35 mm of wire: 0.56 ns of slew on the placement estimate and
+# 0.99 ns routed at ss (run 025), which failed the slew limit and the clk_rww skew. A segment
+# of 1 mm gives the arm two stretches of about 0.73 mm each. clk_wr and clk_cfg met every
+# limit routed and keep the common segment.
+export CTS_TRUNK_SEGMENTS := clk_rww_core 1000

@@ -209,14 +209,26 @@ def main():
         west = [r for r in straps if abs(r[0]) < GRID]
         east = [r for r in straps if abs(r[2] - width) < GRID]
         above = [r for r in straps if r[1] >= notch[3]]
-        below = [r for r in straps if r[3] <= notch[3]]
         inside = [r for layer, r in shapes_found if overlaps(r, notch)]
-        stray = [r for r in straps if abs(r[0]) >= GRID and abs(r[2] - width) >= GRID]
-        ok = straps and len(west) == len(straps) and len(east) == len(above) \
+        # A strap that reaches neither edge is taken only in the band between a die edge and the
+        # net's first strap from the west edge, where the grid joins the met4 stubs that stop
+        # under the macro halos of the outer macro row. It is a pin shape of the net, but chip
+        # integration feeds the block at the strap ends on the edges.
+        inner = [r for r in straps if abs(r[0]) >= GRID and abs(r[2] - width) >= GRID]
+        low = min((r[1] for r in west), default=height)
+        high = max((r[3] for r in west), default=0.0)
+        levels = sorted(r[1] for r in west)
+        pitch = min((b - a for a, b in zip(levels, levels[1:])), default=0.0)
+        band = [r for r in inner if (r[3] <= low and r[1] < pitch) or (r[1] >= high and height - r[3] < pitch)]
+        stray = [r for r in inner if r not in band]
+        edge_straps = [r for r in straps if r not in band]
+        below = [r for r in edge_straps if r[3] <= notch[3]]
+        ok = edge_straps and len(west) == len(edge_straps) and len(east) == len(above) \
             and all(r[2] <= notch[0] + GRID for r in below) and not inside and not stray
         verdict(f"supply {net}", ok,
                 f"{len(straps)} met5 straps, {len(west)} ending on the west edge, {len(east)} on the east "
                 f"edge above the notch, {len(below)} ending at the notch's west face, "
+                f"{len(band)} in the band at a die edge, {len(stray)} elsewhere, "
                 f"{len(inside)} shapes in the notch")
 
     if arguments.table:
