@@ -19,6 +19,48 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(PLACE_LAYER_ADJUST) {
 
 # Route
 global_route -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
+
+# Keep the guides of the clock trunks, express wires and taps from the first route
+# The incremental routes of the repairs below rip up and route again nets that cross the gcells
+# which the new cells fill, clock nets too. With met3 and met4 given whole to routing, a wpc8
+# trunk run of 760 um came back with 3.8 mm of guides (0.73 ns of slew at ss on the estimate),
+# and run 025's slowest clk_rww run was such a detour. ROUTE_CLOCK_GUIDE_LIMIT, where it is
+# set, is the growth of a tree net's guides over its first route beyond which the first
+# route's guides are put back at the end of this stage, if the net's pins are the same.
+set clock_guides [dict create]
+if {[info exists ::env(ROUTE_CLOCK_GUIDE_LIMIT)]} {
+  proc tree_net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    return $guides
+  }
+  proc guide_length {guides} {
+    set length 0
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1
+      incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+    }
+    return $length
+  }
+  proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  set roots [lmap {name orientation line} $::env(CTS_TRUNK_LINES) {set name}]
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    foreach root $roots {
+      if {[string match ${root}_trunk_* $name] || [string match ${root}_express_* $name] || \
+          ([string match ${root}_tap_* $name] && ![string match *_leaf_* $name])} {
+        dict set clock_guides $name [list [net_pins $net] [tree_net_guides $net]]
+      }
+    }
+  }
+  puts "global_route: kept the first route of [dict size $clock_guides] clock tree nets"
+}
 estimate_parasitics -global_routing
 puts "global_route: timing on the routed estimate, before repair"
 report_worst_slack -max
@@ -99,6 +141,44 @@ global_route -end_incremental -congestion_report_file [file join $reports global
 estimate_parasitics -global_routing
 puts "global_route: shift hold after repair"
 report_worst_slack -min
+
+# Put back the first route of the clock tree nets that the repairs' routes made much longer
+if {[dict size $clock_guides] > 0} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name kept} $clock_guides {
+    lassign $kept pins guides
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "global_route: clock tree net $name is gone"
+    }
+    set now [tree_net_guides $net]
+    set before [guide_length $guides]
+    set after [guide_length $now]
+    if {$after <= $::env(ROUTE_CLOCK_GUIDE_LIMIT) * $before} {
+      continue
+    }
+    if {[net_pins $net] ne $pins} {
+      puts [format "global_route: %s grew from %.0f to %.0f um of guides, pins changed, left" $name \
+        [expr {double($before) / [$block getDefUnits]}] [expr {double($after) / [$block getDefUnits]}]]
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested to_term
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      set made [odb::dbGuide_create $net $layer $via $rect $congested]
+      $made setIsConnectedToTerm $to_term
+    }
+    incr restored
+    puts [format "global_route: %s grew from %.0f to %.0f um of guides, first route put back" $name \
+      [expr {double($before) / [$block getDefUnits]}] [expr {double($after) / [$block getDefUnits]}]]
+  }
+  puts "global_route: first route put back on $restored clock tree nets"
+}
 
 write_db [file join $build global_route.odb]
 puts "global_route: wrote [file join $build global_route.odb]"

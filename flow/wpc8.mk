@@ -38,3 +38,8 @@ export PLACE_LAYER_ADJUST := 0.45 0.35 0.00 0.00
 # of 1 mm gives the arm two stretches of about 0.73 mm each. clk_wr and clk_cfg met every
 # limit routed and keep the common segment.
 export CTS_TRUNK_SEGMENTS := clk_rww_core 1000
+
+# Put back the first route of a clock tree net whose guides the repairs' routes made 30% longer
+# Run 025's slowest clk_rww run, and a clk_wr run after the split above, came back from the
+# incremental routes with two to five times their first route's guides.
+export ROUTE_CLOCK_GUIDE_LIMIT := 1.3
