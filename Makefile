@@ -434,6 +434,8 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/wpc_power.toml
 	$(MAKE) four_state_netlist || failed=1; \
 	scripts/fifo_stress.sh || failed=1; \
 	tests/mutants/host_write_state.sh || failed=1; \
+	tests/mutants/cfg_to_rww_idle.sh || failed=1; \
+	tests/mutants/cfg_to_rww_idle.sh --mutant || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: at least one check failed"; exit 1; fi
 
 # Timing and congestion at placement
@@ -501,7 +503,10 @@ ci:
 	scripts/four_state_sim.sh
 	@echo "ci: measurement FIFO stress test"
 	scripts/fifo_stress.sh
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: unit test of the gain and clamp transfer, on the RTL and on the mutant that it must catch"
+	tests/mutants/cfg_to_rww_idle.sh
+	tests/mutants/cfg_to_rww_idle.sh --mutant
+	@echo "ci: 11 passed, 0 failed"
 
 # Four-state reset simulation of the RTL
 four_state:

@@ -6,7 +6,7 @@ findings below were worked by hand. DR-20 to DR-25 come from a later reading of 
 of the revised specification, which changed the reset and FIFO schemes. DR-34 to DR-41 come
 from a review of the clock tree section (trunks, taps and leaves, run 009) from the requirements
 and the specification alone, and DR-42 to DR-47 from a review of the ECO's clock repair in the
-same way. DR-48 to DR-53 come from a review of release 1.0, and DR-54 to DR-56 from the
+same way. DR-48 to DR-53 come from a review of release 1.0, and DR-54 to DR-60 from the
 eight-track level.
 Each row names the test or run that covers it. A row stays open until that test or run exists
 and passes, and the status column names the run that closed it.
@@ -434,16 +434,40 @@ and passes, and the status column names the run that closed it.
      - serious
      - Margins given to the channels, a wider read-write channel, a thinner placement, and the whole of met3 and met4 for global routing.
      - runs 020 to 024, detailed routing violations
-     - open: global routing ends without overflow (run 024); detailed routing not finished
+     - closed: run 025 and run 028, 0 overflow and 0 detailed routing violations
    * - DR-55
      - The insertion limit of 3.5 ns leaves about 0.3 ns for the longer trunk of the larger die.
      - serious
      - The same stages as at seven tracks: the express inverter drives the longer wire to the node, and the budget is checked on the tree database before routing.
      - ``make clock_report`` on the tree database and on the extracted layout
-     - open: 3.230 ns on run 023's tree database at ss, every measure passing there; not yet routed
+     - open: run 028 meets the insertion limit (3.248 and 2.965 ns at ss) and every other measure, but the clk_rww skew is 0.699 ns at ss
    * - DR-56
      - The locked bench reads the track count from the ID register and can't be given a parameter.
      - minor
      - The top's TRACKS parameter defaults to the define WPC_TRACKS (7), and design8.json passes 8.
      - sign-off ``bench`` with signoff/wpc8.toml, in CI
      - closed: 659.96 Mb/s, 8 tracks, latency 8
+   * - DR-57
+     - The clk_rww trunk's western arm reached about 1.45 mm in one stretch, so the local driver of its farthest run of taps drove 1.35 mm of wire: 0.56 ns of slew on the placement estimate and 0.99 ns routed at ss (run 025), which failed the slew limit and the clk_rww skew.
+     - serious
+     - A segment per trunk: wpc8 gives clk_rww 1 mm, so the arm has two stretches and no clk_rww run is longer than 0.83 mm (0.391 ns on the estimate).
+     - tree database slews and ``make clock_report`` (run 027), sign-off ``electrical`` and ``clocks``
+     - closed: run 028, sign-off ``electrical`` 28 of 28 and ``clocks`` 24 of 24
+   * - DR-58
+     - The incremental routes of global routing's repairs route clock tree nets again through the crowded read-write channel: a clk_wr run of 760 um came back with 3.8 mm of guides (run 027), and which net comes back long changes from run to run.
+     - serious
+     - The stage keeps every tree net's first route and puts it back where the guides grew by more than 30% with the same pins (wpc8). The check compares pin names, not positions.
+     - global routing log of run 027 (5 of 209 nets put back), sign-off ``electrical`` and ``clocks``
+     - closed: run 028, 5 of 209 nets put back, sign-off ``electrical`` and ``clocks`` pass
+   * - DR-59
+     - The abstract check wanted every met5 strap to start on the west edge, and the eight-track grid has a VDD strap under each macro column of the south row that reaches neither edge, joining the met4 stubs that stop at the macro halos.
+     - minor
+     - ``scripts/check_lef.py`` takes a strap that reaches neither edge only between a die edge and the net's first full strap, within one strap pitch of the edge, and reports the count. It still fails a strap that starts inside the die elsewhere (seen on an edited abstract).
+     - ``make LEVEL=wpc8 handoff`` and ``make handoff``
+     - closed: run 028 (two band straps on VDD, check passes) and run 026 (wpc: none, check passes)
+   * - DR-60
+     - Sign-off's draw of mutants at eight tracks leaves ``wpc_cfg_to_rww`` line 38 alive: with ``cfg_rst_n`` held at 0 in the logic of ``dirty`` the transfer keeps sending, and the locked bench does not check when ``gain_active`` is loaded.
+     - minor
+     - A unit test of the transfer moves gain and clamp without a change pulse and expects the values sent before, then a change pulse to bring the new ones within 16 clk_rww cycles.
+     - ``tests/mutants/cfg_to_rww_idle.sh`` on the RTL and with ``--mutant``, in CI and ``make signoff``
+     - closed: passes on the RTL, catches the mutant ("no transfer without a change" fails)

@@ -842,7 +842,9 @@ endpoints. The 28 exceptions that sign-off counts are the 22 SDC lines with a bo
 cut and the 6 lines of case analysis.
 
 You can count them again on a routed database with ``make exceptions``, which writes the table
-of every command to ``build/wpc/reports/exceptions.txt``.
+of every command to ``build/wpc/reports/exceptions.txt``. At eight tracks the same exceptions
+cover 20,208 endpoints in sum against 34,863 timed (run 028, equal to sign-off's count); the
+constraints are the same, and the count grows with the eighth track's registers.
 
 Eight-track level
 -----------------
@@ -922,12 +924,29 @@ Clock budget of the eight-track level
 
 The trees keep the stages of ``wpc``: port driver and clock gate, test multiplexer, express
 inverter, local driver, tap, leaf, and delay cells only on paths that arrive early. clk_wr enters
-on the west edge at 992 um and runs east along the read-write channel at 1070 um, clk_rww at
-1105 um, and clk_cfg runs south at 2690 um. The die is 7% longer on each side, so the express
-wire to the node grows by about 0.1 mm and the budget of 3.08 ns at seven tracks grows by about
-0.1 ns. On the tree database of run 023, with estimated wires at ss, clk_wr reaches its latest
-sink in 3.230 ns and clk_rww in 2.583 ns, with skews of 0.328 and 0.317 ns and a clk_wr to
-clk_cfg skew of 0.377 ns. The routed figures are not measured yet.
+on the west edge at 1034 um and runs east along the read-write channel at 1070 um; clk_rww enters
+on the notch's north face at 2101 um and runs along the same channel at 1105 um, and clk_cfg
+runs south at 2690 um. The die is 7% longer on each side, so the express wire to the node grows
+by about 0.1 mm and the budget of 3.08 ns at seven tracks grows by about 0.1 ns. On the tree
+database of run 023, with estimated wires at ss, clk_wr reaches its latest sink in 3.230 ns and
+clk_rww in 2.583 ns, with skews of 0.328 and 0.317 ns and a clk_wr to clk_cfg skew of 0.377 ns.
+
+Routed, run 025 missed on clk_rww: its western arm reached about 1.45 mm from the root in one
+stretch of the common 1.8 mm segment, so the local driver of the farthest run of taps drove
+1.35 mm of wire, which global routing laid over 3.3 mm (0.99 ns of slew at ss). The eight-track
+level therefore gives the clk_rww trunk a segment of 1 mm (``CTS_TRUNK_SEGMENTS``), which adds a
+node and an express inverter on that arm and keeps every clk_rww run under 0.83 mm, at 0.04 ns
+more insertion on the estimate. Global routing's repairs route some tree nets again through the
+crowded read-write channel, two to five times as long; the stage puts back the first route of
+a tree net whose guides grew by more than 30% with the same pins (``ROUTE_CLOCK_GUIDE_LIMIT``).
+
+On the extracted layout of run 028 at ss, clk_wr reaches its latest sink in 3.248 ns and clk_rww
+in 2.965 ns, inside the 3.5 ns limit. The skews are 0.448 ns on clk_wr, 0.699 ns on clk_rww and
+0.292 ns on clk_cfg, and 0.489 ns from clk_wr to clk_cfg; the ``drv_data`` registers spread by
+0.202 ns, and the port registers by 0.249, 0.209 and 0.109 ns. The clk_rww skew misses the 0.6 ns
+limit by 0.099 ns at ss, and is 0.416 ns at tt and 0.267 ns at ff. Its latest sinks hang on one
+tap of the western arm's second stretch, whose net of 699 um to four leaves was routed with
+1.76 mm of guides (0.574 ns of slew); the miss stays open.
 
 Power
 -----

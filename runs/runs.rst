@@ -2,7 +2,7 @@ Runs of wpc
 ===========
 
 ``signoff run signoff/wpc.toml --record`` writes ``runs/signoff.csv``, the main figures of the
-last whole sign-off run of each level (run 019 for wpc), against which later runs are compared.
+last whole sign-off run of each level (run 019 for wpc, run 028 for wpc8), against which later runs are compared.
 
 Slack figures are at ss_100C_1v60 in mode func, with ideal clocks, 5% derates and 10% on the
 SRAMs, on the placed design unless the stage says otherwise. TNS is the sum over clk_wr,
@@ -273,3 +273,33 @@ rests on its typical-only model and is an estimate.
      - 0
      - ``SIGNOFF FAIL``: antenna 1 net, clk_rww trunk slew 0.99 ns, clk_rww skew 0.80 ns
      - 025-eight-track-signoff
+   * - 026
+     - 7
+     - commit ``a4fc955`` from an empty build folder through ``make signoff``
+     - +0.093 extracted, func
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - ``SIGNOFF PASS``, every figure equal to run 019's
+     - 026-wpc-clean-rebuild
+   * - 027
+     - 8
+     - tree and global routing, three ways: run 025's tree, a clk_rww segment of 1 mm, and the first route of tree nets kept
+     - -0.00 at global route before repair, with the split
+     -
+     - not judged
+     - 0
+     - not run
+     - slowest clk_rww run 0.922 ns, then 0.392 ns on the estimate; one clk_wr run stretched to 3.8 mm, put back
+     - 027-wpc8-trunk-split-and-guides
+   * - 028
+     - 8
+     - run 027's variant C through ECO, GDS, ``signoff run --record`` and ``--release``, project scripts
+     - +0.142 extracted, func
+     - 0
+     - +0.069 func, +0.052 shift
+     - 0
+     - 0
+     - ``SIGNOFF PASS``; own clock report: clk_rww skew 0.699 ns at ss against 0.6
+     - 028-wpc8-signoff

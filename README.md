@@ -13,8 +13,8 @@ eight-track level.
 
 | Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
 |---|---|---|---|---|---|---|
-| `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 |
-| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off: run 025 fails antenna, clocks and electrical |
+| `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 (commit `6fda968`), repeated by run 026 |
+| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | signed off, run 028 (commit `479ca77`); clk_rww skew open |
 
 ## wpc, seven tracks
 
@@ -31,7 +31,12 @@ and the ECO's setup repair (`runs/019-clock-layers-and-setup-repair.rst`). In th
 repository, on run 019's build, `signoff run signoff/wpc.toml --record` gave `SIGNOFF PASS wpc:
 31 passed; not applicable: frozen, levels, record` and wrote `runs/signoff.csv`, and every
 project script of `make signoff` passed. Release 1.0 (run 016, tag `v1.0`) is the earlier
-layout. The figures below come from run 019 unless the row names another run.
+layout. Run 026 built commit `a4fc955` again from an empty build folder, on a machine whose
+build folders were gone, and gave SIGNOFF PASS with every figure equal to run 019's and every
+project script passing. The shared flow changes made since for the eight-track level (commits
+`6f3e45a` and `479ca77`) leave wpc's clock tree and global routing databases bit for bit the
+same, so no later stage changes and run 019 stays its sign-off (`runs/026-wpc-clean-rebuild.rst`).
+The figures below come from run 019 unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,26 +74,87 @@ tightest figures of the layout.
 
 ## wpc8, eight tracks
 
+![Routed layout at eight tracks](doc/images/layout_wpc8.png)
+
 `wpc8` is the same top at `TRACKS` = 8, with eight SRAM macros in two columns of four, for the
-32-track head that four blocks serve. The bench passes at eight tracks (659.96 Mb/s, latency 8
-cycles on every track, run in CI) and so does the four-state simulation of its RTL (63 of 63
-checks). First synthesis gives 43,433 logic cells (45,471 cells), and the 45% outline is 3468.40
-by 2167.84 um, 7.52 mm2, inside the locked goal of 7.38 to 7.84 mm2. Runs 018 and 020 to 024
-chose the arrangement, widened its channels and gave global routing the whole of met3 and met4,
-until global routing ended without overflow (from 7,188 overflows in run 020). Run 023's tree database meets every clock limit on the placement estimate
-(clk_wr insertion 3.230 ns at ss). On run 024's global routing estimate
-three SRAM read paths to the shaper miss setup at ss, by up to 2.26 ns. The routed layout of run 025 passes
-setup (+0.052 ns) and hold, DRC, LVS and 24 other checks, but sign-off fails on the clk_rww
-trunk (0.99 ns of slew into ten taps, skew 0.80 ns), one antenna net, and the abstract's strap
-check (`runs/025-eight-track-signoff.rst`).
+32-track head that four blocks serve. The picture shows the routed layout of run 028 as the
+one above: the macros in the west part, logic in the channels and east of the macros, the
+clock trunks of clk_wr and clk_rww along the read-write channel and the clk_cfg trunk, and the
+notch. `make LEVEL=wpc8 image` writes it.
+
+The block is **signed off**. Run 028 built it from an empty build folder through every stage
+with `make LEVEL=wpc8 NUM_THREADS=6 signoff` at the flow of commit `479ca77`, in which the clk_rww
+trunk has a second node and global routing puts back the first route of clock tree nets that
+its repairs stretched (runs 027 and 028). In this repository, on run 028's build,
+`signoff run signoff/wpc8.toml --record` gave `SIGNOFF PASS wpc8: 31 passed; not applicable: frozen, levels, record` and wrote the wpc8 rows of
+`runs/signoff.csv`, `signoff run signoff/wpc8.toml --release` gave `SIGNOFF PASS wpc8: 32 passed; not applicable: frozen, levels`. Every project script of `make
+LEVEL=wpc8 signoff` passed but one: the clock report measures a clk_rww skew of 0.699 ns at ss
+against the specification's 0.6 ns, which stays open (below). The figures below come from run
+028. Release 1.1 (tag `v1.1`, `doc/release-1.1.rst`) hands this layout over beside `wpc`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | at least 659 Mb/s at 8 tracks (locked) | 659.96 Mb/s | bench `workload` |
+| Latency, bit to driver pin | at most 9 cycles, equal on all tracks | 8 cycles on every track | bench `latency` |
+| Cells | 43,500 planned (ceiling 74,000) | 43,433 logic cells after synthesis (`synth_cells` 45,471 with buffers and ties), 56,941 placed with fillers left out | sign-off `size` |
+| Setup slack, ss, every mode | not negative | +0.142 ns (func and capture), +1.578 ns (shift) | sign-off `slack` |
+| Hold slack, ff, func / shift | not negative | +0.069 / +0.052 ns | sign-off `slack`, `make LEVEL=wpc8 worst_paths` |
+| Slew and load | 0.75 ns, and each pin's load limit | no pin over at ss, tt or ff | sign-off `electrical` |
+| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.248 / 2.965 ns | `make LEVEL=wpc8 clock_report`, extracted |
+| Skew in each domain, ss | at most 0.6 ns | 0.448 / **0.699** / 0.292 ns on clk_wr / clk_rww / clk_cfg: **clk_rww misses by 0.099 ns** | `make LEVEL=wpc8 clock_report`, extracted |
+| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.489 ns | `make LEVEL=wpc8 clock_report`, extracted |
+| `drv_data` register skew, ss | at most 0.4 ns | 0.202 ns | `make LEVEL=wpc8 clock_report`, extracted |
+| Port register spread, ss | within 0.45 ns | 0.249 / 0.209 / 0.109 ns on clk_wr / clk_rww / clk_cfg; sign-off's port skew 0.241 ns | `make LEVEL=wpc8 clock_report`, sign-off `clocks` |
+| Clocks at tt and ff | the same limits | every measure passes (clk_rww skew 0.416 / 0.267 ns) | `make LEVEL=wpc8 clock_report`, extracted |
+| Outline that 45% gives | 7,380,000 to 7,840,000 um2 (locked goal) | 3468.40 x 2167.84 um, 7.52 mm2, 45.7% routed; 45% gives 3498.49 x 2186.56 um, 7.65 mm2, also inside the goal | `make LEVEL=wpc8 outline`, sign-off `goals` |
+| IR drop | under 3% per rail | 0.49% (8.8 mV) | sign-off `ir` |
+| Power | reported | 134.2 mW on the bench's workload, 84.6 mW of it in the SRAM macros | sign-off `power` |
+| DRC, LVS, antennas | clean | 0, clean, 0 nets | sign-off `drc`, `lvs`, `antenna` |
+| RTL against the final netlist | every register paired and proved | 7 of 7 items | sign-off `rtl` |
+| Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, and 100% of those that sign-off counts as control; the two survivors are listed under Open items | sign-off `mutants` |
+| Planted faults | each caught | 3 of 3 | sign-off `faults` |
+| Scan chains | 16, balanced, each within one domain | 16 chains of 424 bits shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make LEVEL=wpc8 scan_shift`, `scan_shift_final` |
+| Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make LEVEL=wpc8 capture_pulse`, `capture_pulse_sdf` |
+| Four-state simulation | no control output unknown after reset | 63 of 63 checks on the RTL and on the final netlist | `make LEVEL=wpc8 four_state_netlist` |
+| Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass, abstract trial passes | `make LEVEL=wpc8 handoff`, `abstract_trial` |
+
+The worst paths of each mode are in `runs/028-wpc8-worst-paths.txt` (`make LEVEL=wpc8
+worst_paths`). The worst setup path runs from the RW port of track 4's SRAM through 11
+repeaters to `g_track[4].u_shaper/entry[0]` (+0.142 ns). The latest clk_rww sinks hang on one
+tap of the western arm, `clk_rww_core_tap_down_16`, whose net of 699 um was routed with 1.76 mm
+of guides (0.574 ns of slew at ss); that tap sets the clk_rww skew.
+
+Runs 018 and 020 to 024 chose the arrangement, widened its channels and gave global routing
+the whole of met3 and met4 until it ended without overflow. Run 025 routed it, but sign-off
+failed on the clk_rww trunk (0.99 ns of slew into ten taps, skew 0.80 ns), one antenna net and
+the abstract's strap check (`runs/025-eight-track-signoff.rst`). Run 027 found the causes at
+the tree and global routing stages: one stretch of 1.45 mm on clk_rww's western arm, and the
+repairs' incremental routes laying some tree nets two to five times as long as their first
+route (`runs/027-wpc8-trunk-split-and-guides.rst`).
 
 ## Open items
 
-- `wpc8` is not signed off (run 025: clk_rww trunk slew and skew, one antenna net, abstract strap check), and release 1.1 is not made.
+- `wpc8`: the clk_rww skew is 0.699 ns at ss on the extracted layout of run 028, against the
+  specification's 0.6 ns (`make LEVEL=wpc8 clock_report` fails on it; tt and ff pass). One tap
+  of the western arm, `clk_rww_core_tap_down_16`, drives 699 um to four leaves over 1.76 mm of
+  routed wire. Sign-off's `clocks` check, which judges the port skew, passes, and no sign-off
+  item is pending. Two attempts were made (runs 025 and 028).
 - The `wpc_host` line 193 mutant survives, with its own equivalence proof.
+- At eight tracks sign-off's draw of mutants leaves a second survivor (28 of 30 caught):
+  `wpc_cfg_to_rww` line 38 with `cfg_rst_n` stuck at 0 in the logic of `dirty`, which
+  keeps the gain and clamp transfer sending while nothing has changed. The locked bench does not
+  check when `gain_active` is loaded. The unit test `tests/mutants/cfg_to_rww_idle.sh` (in CI and
+  `make signoff`) moves gain and clamp without a change pulse and passes on the RTL; with
+  `--mutant` it tests a copy with that mutant and passes only if it catches it, which it does.
 - SRAM paths rest on the macro's typical-only timing model, so their slacks are estimates.
 - Two SRAM clock pins within 200 um of their taps keep a leaf wire that global routing may lay
   on met1 and met2 (about 340 um of met2 guides in run 019).
+- Global routing's guide restore for wpc8 compares a tree net's pins by name, not position; in
+  run 027 one restored net's pin buffer had moved 5.44 um, and detailed routing connected it.
+- The ECO's routing of resized cells can take back part of the setup that it repairs (up to
+  0.28 ns seen in run 019), and the 36 endpoints that run 019 added to the excepted count were
+  not traced one by one.
 - The RTL was frozen at commit `c0091d4` and changed since for the handshake reset that the
   four-state netlist simulation asked for (commit `a343ade`) and for the `WPC_TRACKS` define
   of the eight-track level (commit `8781452`).
@@ -105,7 +171,7 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: checks the tools and runs `make ci` |
-| `make ci` | sign-off of design, bench, coverage and mutants, the eight-track bench and the lock, flow through placement, constraint and supply checks, `signoff run --early`, the floorplan check, the scan shift simulation, the model check and the four-state simulation |
+| `make ci` | sign-off of design, bench, coverage and mutants, the eight-track bench and the lock, flow through placement, constraint and supply checks, `signoff run --early`, the floorplan check, the scan shift simulation, the model check, the four-state simulation, the FIFO stress test and the gain and clamp transfer's unit test |
 | `make LEVEL=wpc8 ...` | any target below for the eight-track level, in `build/wpc8` with `signoff/wpc8.toml` |
 | `make` | every stage to the GDS, with checks, simulations, picture and hand-off views |
 | `make synth` ... `make gds` | one stage (synth, floorplan, pdn, scan, global_place, scan_stitch, detail_place, cts, global_route, detail_route, eco, final, gds); each saves a database under `build/wpc/` |
@@ -126,15 +192,17 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 | `make four_state` | four-state reset simulation of the RTL in Icarus |
 | `make four_state_netlist` | the same on the final netlist (`FOUR_STATE_NETLIST` names another) |
 | `tests/mutants/host_write_state.sh` | SymbiYosys proof that the surviving `wpc_host` mutant changes no output |
+| `tests/mutants/cfg_to_rww_idle.sh` | unit test of the gain and clamp transfer that catches the eight-track draw's surviving `wpc_cfg_to_rww` mutant (`--mutant`) |
 | `make fifo_stress` | measurement FIFO stress test of random resets, about 10 s |
 | `make model_check` | the reference model against cases that a second rendering of the rules generates |
 | `signoff run signoff/wpc.toml --only lock,design,bench` | the testbench alone, about 25 s |
 
 A stage is redone when the content of its inputs or settings changes, not their dates.
 `NUM_THREADS` (default 8) is pinned so that runs repeat exactly, and it is one of the settings,
-so a different value redoes every stage. Runs 015 to 019 used `make NUM_THREADS=6`; on six threads the
-chain from synthesis to the GDS takes about an hour and a half, most of it in global
-placement, detailed routing and the three ECO rounds.
+so a different value redoes every stage. Runs 015 to 028 used `make NUM_THREADS=6`. On six
+threads the chain from synthesis to the GDS took 1 h 32 min for wpc (run 026) and about 2 h for
+wpc8 (run 028), most of it in global placement, detailed routing and the three ECO rounds;
+`make signoff` then takes about an hour more.
 
 ## Repository
 
