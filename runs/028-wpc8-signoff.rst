@@ -3,9 +3,11 @@ Run 028: sign-off of wpc8
 
 Run 027's variant C went on with ``make LEVEL=wpc8 NUM_THREADS=6 signoff`` at the flow of commit
 ``479ca77`` through detailed routing, the three ECO rounds, the final database and the GDS,
-and then ran the whole sign-off and the project scripts. Every stage from synthesis was built
-in this run's build folder, which began empty; the tree stage and global routing were run
-again there after the flow changes of run 027. Detailed routing ended with 0 violations and
+and then ran the whole sign-off and the project scripts. Synthesis to detailed placement were
+built in run 027 from an empty build folder at ``a4fc955``, whose inputs and settings for those
+stages equal ``479ca77``'s, and copied into this run's folder with their stamps; the tree stage
+and global routing were then built there with the flow changes of run 027, and make found
+every earlier stage up to date. Detailed routing ended with 0 violations and
 0 antenna nets. In this repository, on that build:
 
 .. code-block:: text

@@ -82,8 +82,9 @@ one above: the macros in the west part, logic in the channels and east of the ma
 clock trunks of clk_wr and clk_rww along the read-write channel and the clk_cfg trunk, and the
 notch. `make LEVEL=wpc8 image` writes it.
 
-The block is **signed off**. Run 028 built it from an empty build folder through every stage
-with `make LEVEL=wpc8 NUM_THREADS=6 signoff` at the flow of commit `479ca77`, in which the clk_rww
+The block is **signed off**. Run 028 built it with `make LEVEL=wpc8 NUM_THREADS=6 signoff` at the
+flow of commit `479ca77`, from synthesis to detailed placement in a build folder that began
+empty (those stages' inputs are the same at `a4fc955`), in which the clk_rww
 trunk has a second node and global routing puts back the first route of clock tree nets that
 its repairs stretched (runs 027 and 028). In this repository, on run 028's build,
 `signoff run signoff/wpc8.toml --record` gave `SIGNOFF PASS wpc8: 31 passed; not applicable: frozen, levels, record` and wrote the wpc8 rows of
@@ -148,6 +149,9 @@ route (`runs/027-wpc8-trunk-split-and-guides.rst`).
   `make signoff`) moves gain and clamp without a change pulse and passes on the RTL; with
   `--mutant` it tests a copy with that mutant and passes only if it catches it, which it does.
 - SRAM paths rest on the macro's typical-only timing model, so their slacks are estimates.
+- The `wpc_host` mutant proof does not run the host at eight tracks (its miter fixes `TRACKS`
+  at 7), and the integration notes' clk_cfg window for seven tracks still comes from run 016
+  (the eight-track window is from run 028); no make target writes either window.
 - Two SRAM clock pins within 200 um of their taps keep a leaf wire that global routing may lay
   on met1 and met2 (about 340 um of met2 guides in run 019).
 - Global routing's guide restore for wpc8 compares a tree net's pins by name, not position; in
