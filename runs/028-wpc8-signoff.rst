@@ -76,3 +76,15 @@ The others passed:
 The worst setup path runs from the RW read port of track 4's SRAM through 11 repeaters to
 ``g_track[4].u_shaper/entry[0]`` (+0.142 ns); the worst hold path is a clk_rww FIFO shift
 from word 2 to word 3 of track 3 (+0.069 ns at ff).
+
+A trial after the run
+---------------------
+
+To see whether smaller tap regions shorten the tap nets, the tree stage was run once more on
+this run's detailed placement with ``CTS_TAP_SPAN`` at 350 um instead of 500 um, and judged on
+the placement estimate only (not routed, not kept). clk_rww got 68 taps instead of 48, but its
+longest tap net still spans 754 um (757 um before), because a tap stands on the trunk line and
+its group can lie far across the channel; clk_wr insertion rose to 3.309 ns (3.230 ns). The
+clk_rww skew is therefore set by the distance from the trunk to the farthest groups, not by
+the size of the groups, and the next attempt is a tap placed towards its group or a shorter
+route for the tap nets, not smaller regions.

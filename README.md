@@ -140,7 +140,8 @@ route (`runs/027-wpc8-trunk-split-and-guides.rst`).
   specification's 0.6 ns (`make LEVEL=wpc8 clock_report` fails on it; tt and ff pass). One tap
   of the western arm, `clk_rww_core_tap_down_16`, drives 699 um to four leaves over 1.76 mm of
   routed wire. Sign-off's `clocks` check, which judges the port skew, passes, and no sign-off
-  item is pending. Two attempts were made (runs 025 and 028).
+  item is pending. Two attempts were made (runs 025 and 028), and a trial with smaller tap
+  regions showed that they do not shorten that tap net (run 028's record).
 - The `wpc_host` line 193 mutant survives, with its own equivalence proof.
 - At eight tracks sign-off's draw of mutants leaves a second survivor (28 of 30 caught):
   `wpc_cfg_to_rww` line 38 with `cfg_rst_n` stuck at 0 in the logic of `dirty`, which
