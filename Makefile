@@ -241,6 +241,25 @@ ECO_ROUND = ECO_INPUT=$(1) ECO_DIR=$(2) ECO_OUTPUT=$(3)
 
 .PHONY: eco
 
+# A level may ask for a fourth round (ECO_ROUNDS = 4), which works on the third round's routed
+# result, since each round's own repairs are routed after its last check. The default of three
+# is no exported setting, so that the stamps of a level with three rounds stay as they were.
+ECO_ROUNDS ?= 3
+ifeq ($(ECO_ROUNDS),4)
+ECO_THIRD = $(BUILD)/eco_third.odb
+define ECO_FOURTH_ROUND
+$(call run,eco4_spef_slow,VIEWS_CORNER=$(SLOW_CORNER) $(call ECO_EXTRACT,$(BUILD)/eco_third.odb,$(BUILD)/eco4))
+	$(call run,eco4_spef_fast,VIEWS_CORNER=$(CTS_FAST_CORNER) $(call ECO_EXTRACT,$(BUILD)/eco_third.odb,$(BUILD)/eco4))
+	$(call run,eco4,$(call ECO_ROUND,$(BUILD)/eco_third.odb,$(BUILD)/eco4,$@) $(OPENROAD) flow/eco.tcl)
+	$(call run,eco4_antenna,$(call ECO_ROUND,$(BUILD)/eco_third.odb,$(BUILD)/eco4,$@) $(OPENROAD) flow/eco_antenna.tcl)
+endef
+else ifeq ($(ECO_ROUNDS),3)
+ECO_THIRD = $@
+ECO_FOURTH_ROUND :=
+else
+$(error ECO_ROUNDS is $(ECO_ROUNDS); the flow runs 3 or 4 ECO rounds)
+endif
+
 $(STAMPS)/eco.sum: $(BUILD)/detail_route.odb $(SDC_FILES) flow/eco.tcl flow/eco_antenna.tcl flow/views.tcl \
 		flow/corners.tcl flow/legalize.tcl FORCE
 	$(call stamp,CTS PLACE ROUTE LEGAL ECO)
@@ -256,8 +275,9 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sum
 	$(call run,eco2_antenna,$(call ECO_ROUND,$(BUILD)/eco_first.odb,$(BUILD)/eco2,$(BUILD)/eco_second.odb) $(OPENROAD) flow/eco_antenna.tcl)
 	$(call run,eco3_spef_slow,VIEWS_CORNER=$(SLOW_CORNER) $(call ECO_EXTRACT,$(BUILD)/eco_second.odb,$(BUILD)/eco3))
 	$(call run,eco3_spef_fast,VIEWS_CORNER=$(CTS_FAST_CORNER) $(call ECO_EXTRACT,$(BUILD)/eco_second.odb,$(BUILD)/eco3))
-	$(call run,eco3,$(call ECO_ROUND,$(BUILD)/eco_second.odb,$(BUILD)/eco3,$@) $(OPENROAD) flow/eco.tcl)
-	$(call run,eco3_antenna,$(call ECO_ROUND,$(BUILD)/eco_second.odb,$(BUILD)/eco3,$@) $(OPENROAD) flow/eco_antenna.tcl)
+	$(call run,eco3,$(call ECO_ROUND,$(BUILD)/eco_second.odb,$(BUILD)/eco3,$(ECO_THIRD)) $(OPENROAD) flow/eco.tcl)
+	$(call run,eco3_antenna,$(call ECO_ROUND,$(BUILD)/eco_second.odb,$(BUILD)/eco3,$(ECO_THIRD)) $(OPENROAD) flow/eco_antenna.tcl)
+	$(ECO_FOURTH_ROUND)
 
 eco: $(BUILD)/eco.odb
 

@@ -127,6 +127,59 @@ proc to_xy {u w} {
   return [expr {$::orientation eq "h" ? [list $u $w] : [list $w $u]}]
 }
 
+# Macro boxes with their halo, as {x_min y_min x_max y_max}
+set macro_boxes {}
+set macro_halo [expr {round($::env(FLOOR_MACRO_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+      [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+  }
+}
+
+# Move a tap along its trunk until the straight wire across to its group passes no macro
+# A tap stands on the trunk line at its group's position along it. Where a macro lies between
+# the line and the group, the router takes the tap's wire round the macro: on run 028 a clk_rww
+# tap below the third macro row drove 1.76 mm of wire to leaves 560 um away, 0.57 ns of slew
+# at ss, which the placement estimate, and so the balance, took as a straight 0.7 mm. Beside
+# the macro the wire runs straight up the channel, at the length that the estimate sees.
+proc clear_of_macros {u w line} {
+  set gap [expr {round($::env(CTS_MACRO_PIN_GAP) * $::dbu)}]
+  set low [expr {min($w, $line)}]
+  set high [expr {max($w, $line)}]
+  for {set round 0} {$round <= [llength $::macro_boxes]} {incr round} {
+    set crossed ""
+    foreach box $::macro_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$::orientation eq "h"} {
+        lassign [list $x_min $x_max $y_min $y_max] u_min u_max w_min w_max
+      } else {
+        lassign [list $y_min $y_max $x_min $x_max] u_min u_max w_min w_max
+      }
+      if {$u > $u_min && $u < $u_max && $high > $w_min && $low < $w_max} {
+        set crossed [list $u_min $u_max]
+        break
+      }
+    }
+    if {$crossed eq ""} {
+      return $u
+    }
+    lassign $crossed u_min u_max
+    set u [expr {$u - $u_min <= $u_max - $u ? $u_min - $gap : $u_max + $gap}]
+  }
+  error "clock_tree: no place on the trunk line at $line clear of the macros"
+}
+set moved_taps 0
+
+# The trunks whose taps keep clear of the macros (CTS_TAP_CLEAR_MACROS: net names)
+set clear_nets [expr {[info exists ::env(CTS_TAP_CLEAR_MACROS)] ? $::env(CTS_TAP_CLEAR_MACROS) : {}}]
+foreach net_name $clear_nets {
+  if {[lsearch -exact $::env(CTS_TRUNK_LINES) $net_name] < 0} {
+    error "clock_tree: CTS_TAP_CLEAR_MACROS names $net_name, which has no trunk line"
+  }
+}
+
 set tap_span [expr {$::env(CTS_TAP_SPAN) * $dbu}]
 set leaf_span [expr {$::env(CTS_LEAF_SPAN) * $dbu}]
 
@@ -149,6 +202,7 @@ foreach {net_name orientation line} $::env(CTS_TRUNK_LINES) {
   set segment [expr {[dict exists $segments $net_name] ? [dict get $segments $net_name] \
     : $::env(CTS_TRUNK_SEGMENT) * $dbu}]
   set line [expr {round($line * $dbu)}]
+  set clear_taps [expr {[lsearch -exact $clear_nets $net_name] >= 0}]
 
   # Collect the sinks and free them from the root net
   set driver ""
@@ -208,11 +262,19 @@ foreach {net_name orientation line} $::env(CTS_TRUNK_LINES) {
     set arm_distance [expr {abs($w - $line)}]
     set w_on_stem [expr {min(max($w, min($root_w, $line)), max($root_w, $line))}]
     set stem_distance [expr {abs($u - $root_u) + abs($w - $w_on_stem)}]
-    set arm [expr {$u >= $root_u ? 1 : -1}]
     if {$stem_distance < $arm_distance} {
+      set arm [expr {$u >= $root_u ? 1 : -1}]
       set along [expr {abs($w_on_stem - $root_w)}]
       set point [to_xy $root_u $w_on_stem]
     } else {
+      if {$kind eq "flops" && $clear_taps} {
+        set clear [clear_of_macros $u $w $line]
+        if {$clear != $u} {
+          incr moved_taps
+          set u $clear
+        }
+      }
+      set arm [expr {$u >= $root_u ? 1 : -1}]
       set along [expr {$stem + abs($u - $root_u)}]
       set point [to_xy $u $line]
     }
@@ -321,3 +383,4 @@ foreach {net_name orientation line} $::env(CTS_TRUNK_LINES) {
     $net_name [llength $flops] [llength $macros] $made [llength $arms]]
 }
 puts "clock_tree: $pin_buffers macro clock pins buffered beside the pin"
+puts "clock_tree: $moved_taps taps moved along their trunk clear of the macros"

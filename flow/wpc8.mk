@@ -43,3 +43,15 @@ export CTS_TRUNK_SEGMENTS := clk_rww_core 1000
 # Run 025's slowest clk_rww run, and a clk_wr run after the split above, came back from the
 # incremental routes with two to five times their first route's guides.
 export ROUTE_CLOCK_GUIDE_LIMIT := 1.3
+
+# Keep each tap's wire to its group clear of the macros
+# A tap of run 028 below the third macro row reached its leaves round the macro, 1.76 mm of
+# wire for a span of 700 um, and set the routed clk_rww skew at ss (0.699 ns). The taps move
+# along the trunk to the channel beside the macro. At seven tracks every clock limit was met
+# routed, and wpc keeps its tree.
+export CTS_TAP_CLEAR_MACROS := clk_wr_core clk_rww_core clk_cfg_core
+
+# A fourth ECO round
+# Run 029's third round buffered five SRAM data inputs of track 0 with a buf_8 whose routed
+# wire gave 0.759 ns of slew at ss, over the 0.75 ns limit, and no round was left to see it.
+export ECO_ROUNDS := 4
