@@ -440,7 +440,7 @@ and passes, and the status column names the run that closed it.
      - serious
      - The same stages as at seven tracks: the express inverter drives the longer wire to the node, and the budget is checked on the tree database before routing.
      - ``make clock_report`` on the tree database and on the extracted layout
-     - open: run 028 meets the insertion limit (3.248 and 2.965 ns at ss) and every other measure, but the clk_rww skew is 0.699 ns at ss
+     - closed: run 029, 3.183 and 2.683 ns at ss and every measure within its limit at ss, tt and ff (run 028 had missed the clk_rww skew, 0.699 ns at ss; see DR-61)
    * - DR-56
      - The locked bench reads the track count from the ID register and can't be given a parameter.
      - minor
@@ -471,3 +471,9 @@ and passes, and the status column names the run that closed it.
      - A unit test of the transfer moves gain and clamp without a change pulse and expects the values sent before, then a change pulse to bring the new ones within 16 clk_rww cycles.
      - ``tests/mutants/cfg_to_rww_idle.sh`` on the RTL and with ``--mutant``, in CI and ``make signoff``
      - closed: passes on the RTL, catches the mutant ("no transfer without a change" fails)
+   * - DR-61
+     - A tap stands on the trunk line at its region's position along it, and where a macro lies between the line and the region the router takes its wire round the macro: on run 028 a clk_rww tap below the third macro row drove 1.76 mm of guides to leaves 560 um north, 0.574 ns of slew at ss, which the placement estimate and the balance took as a straight 0.7 mm, and set the clk_rww skew at 0.699 ns.
+     - serious
+     - At eight tracks (``CTS_TAP_CLEAR_MACROS``) such a tap moves along the trunk into the channel beside the macro, 5 um past its halo; 40 of 161 flip-flop taps moved. wpc keeps its tree, which met every clock limit routed (its tree database is bit for bit that of run 026 with the new script).
+     - tap nets' guides at global routing, ``make LEVEL=wpc8 clock_report`` on the extracted layout
+     - closed: run 029, clk_rww skew 0.428 ns at ss; the tap of that region drives 0.398 ns of slew

@@ -619,7 +619,10 @@ The tree is built by its own script, not by the tree builder, in these steps:
 1. The flip-flops are split by the median of the longer side until each region holds at most
    150 of them within a half-perimeter of 500 um, and each region gets a tap (clkbuf_16) on the
    trunk at the point nearest to its centre. Each region is split the same way into leaf groups of
-   at most 30 flip-flops within 200 um, with a clkbuf_16 leaf buffer in the middle of each.
+   at most 30 flip-flops within 200 um, with a clkbuf_16 leaf buffer in the middle of each. At
+   eight tracks (``CTS_TAP_CLEAR_MACROS``), a tap whose straight wire across to its region would
+   pass over a macro moves along the trunk into the channel beside that macro, 5 um past its
+   halo, so that its wire runs up the channel at the length that the placement estimate sees.
 2. An arm whose path from the root (stem and arm) is longer than 1.8 mm gets a node halfway
    along that path, so clk_wr has one node and clk_rww and clk_cfg have none. An express inverter
    (clkinv_16) at the root drives the bare wire to the node, so that the taps near the root don't
@@ -940,13 +943,24 @@ more insertion on the estimate. Global routing's repairs route some tree nets ag
 crowded read-write channel, two to five times as long; the stage puts back the first route of
 a tree net whose guides grew by more than 30% with the same pins (``ROUTE_CLOCK_GUIDE_LIMIT``).
 
-On the extracted layout of run 028 at ss, clk_wr reaches its latest sink in 3.248 ns and clk_rww
-in 2.965 ns, inside the 3.5 ns limit. The skews are 0.448 ns on clk_wr, 0.699 ns on clk_rww and
-0.292 ns on clk_cfg, and 0.489 ns from clk_wr to clk_cfg; the ``drv_data`` registers spread by
-0.202 ns, and the port registers by 0.249, 0.209 and 0.109 ns. The clk_rww skew misses the 0.6 ns
-limit by 0.099 ns at ss, and is 0.416 ns at tt and 0.267 ns at ff. Its latest sinks hang on one
-tap of the western arm's second stretch, whose net of 699 um to four leaves was routed with
-1.76 mm of guides (0.574 ns of slew); the miss stays open.
+On the extracted layout of run 028 at ss, the clk_rww skew was 0.699 ns, over the 0.6 ns limit.
+Its latest sinks hung on one tap of the western arm's second stretch, which stood on the trunk
+line below the third macro row while its four leaves lay 560 um north, beyond that macro: the
+router took the tap's wire round the macro, 1.76 mm of guides for a span of 699 um (0.574 ns of
+slew at ss), while the placement estimate, and so the balance, had taken it as straight. The
+eight-track level therefore moves such taps along the trunk into the channel beside the macro
+(step 1 above; 40 of the 161 flip-flop taps on the three trunks, run 029). At global routing the tap
+nets' guides fell from 51.5 to 41.7 mm on met3, from 12.2 to 9.3 mm on met2 and from 8.8 to 6.9
+mm on met1 (met4 78.9 to 80.0 mm), and the largest ratio of a tap net's met3 and met4 guides to
+its span from 3.56 to 2.21. The group of the late tap now hangs on a tap at the
+channel east of the macro: 0.398 ns of slew and 2.047 ns at its output, against 0.574 and
+2.310 ns before.
+
+On the extracted layout of run 029 at ss, clk_wr reaches its latest sink in 3.183 ns and clk_rww
+in 2.683 ns, inside the 3.5 ns limit. The skews are 0.388 ns on clk_wr, 0.428 ns on clk_rww and
+0.298 ns on clk_cfg, and 0.425 ns from clk_wr to clk_cfg; the ``drv_data`` registers spread by
+0.236 ns, and the port registers by 0.303, 0.209 and 0.107 ns. Every measure also passes at tt
+and ff.
 
 Power
 -----

@@ -303,3 +303,13 @@ rests on its typical-only model and is an estimate.
      - 0
      - ``SIGNOFF PASS``; own clock report: clk_rww skew 0.699 ns at ss against 0.6
      - 028-wpc8-signoff
+   * - 029
+     - 8
+     - run 028's placement with taps moved clear of the macros, tree to GDS, project scripts, ``signoff run --record``, a fourth ECO round
+     - +0.392 extracted, func (after three rounds)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - ``SIGNOFF FAIL`` on one SRAM input slew (0.759 ns) after three rounds; the fourth round routed clean and was not judged, the build was lost; own clock report: every measure passes, clk_rww skew 0.428 ns at ss
+     - 029-wpc8-taps-clear-of-macros

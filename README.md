@@ -14,7 +14,7 @@ eight-track level.
 | Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
 |---|---|---|---|---|---|---|
 | `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 (commit `6fda968`), repeated by run 026 |
-| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | signed off, run 028 (commit `479ca77`); clk_rww skew open |
+| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | signed off, run 028 (commit `479ca77`, release 1.1), clk_rww skew open there; the present flow (run 029, commit `1dbcf25`) meets that skew, and its sign-off is open (below) |
 
 ## wpc, seven tracks
 
@@ -136,12 +136,24 @@ route (`runs/027-wpc8-trunk-split-and-guides.rst`).
 
 ## Open items
 
-- `wpc8`: the clk_rww skew is 0.699 ns at ss on the extracted layout of run 028, against the
-  specification's 0.6 ns (`make LEVEL=wpc8 clock_report` fails on it; tt and ff pass). One tap
+- `wpc8` at the present flow: run 029 (`runs/029-wpc8-taps-clear-of-macros.rst`) moved 40 of
+  the 161 flip-flop taps along their trunks clear of the SRAM macros, and on its extracted
+  layout every measure of `make LEVEL=wpc8 clock_report` passes at ss, tt and ff (clk_rww skew
+  0.428 ns at ss, insertion 3.183 / 2.683 ns), and every project script passed. Its first
+  `signoff run --record` gave `SIGNOFF FAIL` on one pin: `g_track[0].u_sram/u_macro/din0[16]`
+  had 0.759 ns of slew at ss against 0.75 ns, behind a buffer of the third ECO round. A fourth
+  ECO round (commit `1dbcf25`) resized that buffer and routed clean, but the machine was replaced
+  before sign-off judged it, and the build was lost. Until a build of commit `1dbcf25` or later
+  gives `SIGNOFF PASS`, the signed-off eight-track layout is run 028's (release 1.1), and the
+  figures of the wpc8 table are run 028's.
+- `wpc8`, run 028 (release 1.1): the clk_rww skew is 0.699 ns at ss on the extracted layout,
+  against the specification's 0.6 ns (`make LEVEL=wpc8 clock_report` fails on it; tt and ff
+  pass). One tap
   of the western arm, `clk_rww_core_tap_down_16`, drives 699 um to four leaves over 1.76 mm of
   routed wire. Sign-off's `clocks` check, which judges the port skew, passes, and no sign-off
   item is pending. Two attempts were made (runs 025 and 028), and a trial with smaller tap
-  regions showed that they do not shorten that tap net (run 028's record).
+  regions showed that they do not shorten that tap net (run 028's record). Run 029 found the
+  cause, the tap's wire round a macro, and meets the limit at the present flow (above).
 - The `wpc_host` line 193 mutant survives, with its own equivalence proof.
 - At eight tracks sign-off's draw of mutants leaves a second survivor (28 of 30 caught):
   `wpc_cfg_to_rww` line 38 with `cfg_rst_n` stuck at 0 in the logic of `dirty`, which
