@@ -440,7 +440,7 @@ and passes, and the status column names the run that closed it.
      - serious
      - The same stages as at seven tracks: the express inverter drives the longer wire to the node, and the budget is checked on the tree database before routing.
      - ``make clock_report`` on the tree database and on the extracted layout
-     - closed: run 029, 3.183 and 2.683 ns at ss and every measure within its limit at ss, tt and ff (run 028 had missed the clk_rww skew, 0.699 ns at ss; see DR-61)
+     - closed: run 029, 3.183 and 2.683 ns at ss and every measure within its limit at ss, tt and ff, signed off by run 030 with the same figures (run 028 had missed the clk_rww skew, 0.699 ns at ss; see DR-61)
    * - DR-56
      - The locked bench reads the track count from the ID register and can't be given a parameter.
      - minor
@@ -476,4 +476,4 @@ and passes, and the status column names the run that closed it.
      - serious
      - At eight tracks (``CTS_TAP_CLEAR_MACROS``) such a tap moves along the trunk into the channel beside the macro, 5 um past its halo; 40 of 161 flip-flop taps moved. wpc keeps its tree, which met every clock limit routed (its tree database is bit for bit that of run 026 with the new script).
      - tap nets' guides at global routing, ``make LEVEL=wpc8 clock_report`` on the extracted layout
-     - closed: run 029, clk_rww skew 0.428 ns at ss; the tap of that region drives 0.398 ns of slew
+     - closed: run 029, clk_rww skew 0.428 ns at ss; the tap of that region drives 0.398 ns of slew; signed off by run 030

@@ -682,9 +682,10 @@ The eight-track block, wpc8
 ---------------------------
 
 ``wpc8`` is the same top module at eight tracks (``make LEVEL=wpc8``). Everything above holds
-for it unless this section gives its own figure. Its figures come from run 028, signed off
-with ``signoff run signoff/wpc8.toml``, on which every project script passed but the clock
-report's clk_rww skew (below).
+for it unless this section gives its own figure. Its figures come from run 030, signed off
+with ``signoff run signoff/wpc8.toml``, on which every project script passed. Run 030 moved
+taps of the clock trunks clear of the macros; its outline, pins and supply straps are those of
+run 028 (release 1.1), whose clk_rww skew missed the specification.
 
 Views
 ~~~~~
@@ -910,7 +911,7 @@ Clocks
 
 The clock pins stand on the same edges: clk_wr on the west edge at 1034 um, clk_rww on the
 notch's north face at 2101 um, clk_cfg on the north edge at 2062 um. ``make LEVEL=wpc8
-clock_report`` on the extracted layout of run 028, with the same driver and derate as above,
+clock_report`` on the extracted layout of run 030, with the same driver and derate as above,
 reads:
 
 .. list-table::
@@ -922,31 +923,30 @@ reads:
      - Insertion, ff_n40C_1v95
      - Skew, ss / tt / ff
    * - clk_wr
-     - 1.586 to 3.248 ns
-     - 0.843 to 1.795 ns
-     - 0.555 to 1.180 ns
-     - 0.448 / 0.275 / 0.185 ns
+     - 1.525 to 3.183 ns
+     - 0.808 to 1.777 ns
+     - 0.533 to 1.180 ns
+     - 0.388 / 0.261 / 0.187 ns
    * - clk_rww
-     - 2.049 to 2.965 ns
-     - 1.105 to 1.637 ns
-     - 0.730 to 1.074 ns
-     - 0.699 / 0.416 / 0.267 ns
+     - 2.039 to 2.683 ns
+     - 1.098 to 1.467 ns
+     - 0.728 to 0.959 ns
+     - 0.428 / 0.252 / 0.154 ns
    * - clk_cfg
-     - 2.493 to 3.051 ns
-     - 1.386 to 1.701 ns
-     - 0.920 to 1.124 ns
-     - 0.292 / 0.169 / 0.106 ns
+     - 2.492 to 3.056 ns
+     - 1.385 to 1.704 ns
+     - 0.919 to 1.127 ns
+     - 0.298 / 0.173 / 0.109 ns
 
-Insertion stays inside 3.5 ns at ss on clk_wr and clk_rww, and every skew but one meets 0.6 ns:
-the clk_rww skew at ss is 0.699 ns, set by one late tap of the western arm, and the block's
-own timing includes it (sign-off's setup and hold pass with it). The skew from clk_wr to
-clk_cfg is 0.489 ns at ss, 0.262 ns at tt and 0.163 ns at ff. The port registers spread by 0.249
-(clk_wr), 0.209 (clk_rww) and 0.109 ns (clk_cfg) at ss, and sign-off's port skew is 0.241 ns.
+Insertion stays inside 3.5 ns at ss on clk_wr and clk_rww, and every skew meets 0.6 ns at
+every corner. The skew from clk_wr to clk_cfg is 0.425 ns at ss, 0.245 ns at tt and 0.163 ns at
+ff. The port registers spread by 0.303 (clk_wr), 0.209 (clk_rww) and 0.107 ns (clk_cfg) at ss;
+sign-off's port skew, against the ports' mean, is at most 0.159 ns.
 Balance your tree to the arrivals above, or to the Liberty view's clock tree arcs.
 
 The window for clk_cfg against clk_wr at the pins, read as for seven tracks (OpenROAD's timer
 on the final database of run 028 with its hand-off SPEF and the hand-off SDC of mode func; no
-make target writes it), is:
+make target writes it), was not read again on run 030. On run 028 it was:
 
 .. list-table::
    :header-rows: 1
@@ -965,8 +965,10 @@ make target writes it), is:
      - 0.17 ns before to 0.35 ns after clk_wr
 
 Hold at ff binds, as at seven tracks, and the window is narrower: keep the phase error between
-the two pins within 0.17 ns early and 0.35 ns late. The clk_cfg flip-flops' mean arrival lies
-0.134 ns before that of the clk_wr flip-flops at ss (``make LEVEL=wpc8 clock_report``).
+the two pins within 0.17 ns early and 0.35 ns late. On run 028 the clk_cfg flip-flops' mean
+arrival lay 0.134 ns before that of the clk_wr flip-flops at ss; on run 030 it lies 0.094 ns
+before at ss, 0.035 ns at tt and 0.023 ns at ff (``make LEVEL=wpc8 clock_report``), so the window
+of run 028 stands as an estimate for run 030 until it is read again.
 
 Port timing
 ~~~~~~~~~~~
@@ -974,5 +976,6 @@ Port timing
 The hand-off SDC of each mode and corner gives the block's ports their slacks as the block's
 own constraints do (``check_sdc_slacks`` passes at every mode and corner), and the Liberty
 arcs agree with the flat block within 1 ps at every corner (944 arcs). The abstract trial
-places, routes and times the block from its LEF and Liberty alone. Once routed, its ports have
-+1.541 ns of setup slack at ss and +0.069 ns of hold slack at ff.
+places, routes and times the block from its LEF and Liberty alone. Once routed at run 030's
+views, its ports have +1.269 ns of setup slack at ss and +0.076 ns of hold slack at ff
+(+1.541 and +0.069 ns on run 028's views).

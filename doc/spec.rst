@@ -662,8 +662,11 @@ The tree is built by its own script, not by the tree builder, in these steps:
      of it stay as an unconnected load of the tree, so the trunk keeps its routed wire.
 
    The stage then repairs data slew, SRAM output loads and hold in func and shift on the same
-   wires and routes the changes. It runs three times, each time on the last round's routed
-   result, because routing the changes moves some slews by 0.1 ns.
+   wires and routes the changes. It runs three times (``ECO_ROUNDS``), each time on the last
+   round's routed result, because routing the changes moves some slews by 0.1 ns. The eight-track
+   level runs it four times: on run 029 a buffer that the third round put ahead of five SRAM
+   data inputs left one of them at 0.759 ns of slew once routed, with no round left to see it;
+   the fourth round of run 030 resized it and two others.
 
 The skew limits count flip-flops only, with the 5% derate. The SRAM clock pins arrive earlier
 on purpose, and the paths to and from them are timed with their real arrivals in every mode and
@@ -846,7 +849,7 @@ cut and the 6 lines of case analysis.
 
 You can count them again on a routed database with ``make exceptions``, which writes the table
 of every command to ``build/wpc/reports/exceptions.txt``. At eight tracks the same exceptions
-cover 20,208 endpoints in sum against 34,863 timed (run 028, equal to sign-off's count); the
+cover 20,392 endpoints in sum against 34,972 timed (run 030, equal to sign-off's count; 20,208 of 34,863 in run 028; the difference of 109 timed endpoints was not traced); the
 constraints are the same, and the count grows with the eighth track's registers.
 
 Eight-track level
@@ -956,7 +959,7 @@ its span from 3.56 to 2.21. The group of the late tap now hangs on a tap at the
 channel east of the macro: 0.398 ns of slew and 2.047 ns at its output, against 0.574 and
 2.310 ns before.
 
-On the extracted layout of run 029 at ss, clk_wr reaches its latest sink in 3.183 ns and clk_rww
+On the extracted layout of run 029 at ss, and of run 030, which repeats it, clk_wr reaches its latest sink in 3.183 ns and clk_rww
 in 2.683 ns, inside the 3.5 ns limit. The skews are 0.388 ns on clk_wr, 0.428 ns on clk_rww and
 0.298 ns on clk_cfg, and 0.425 ns from clk_wr to clk_cfg; the ``drv_data`` registers spread by
 0.236 ns, and the port registers by 0.303, 0.209 and 0.107 ns. Every measure also passes at tt

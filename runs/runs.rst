@@ -2,7 +2,7 @@ Runs of wpc
 ===========
 
 ``signoff run signoff/wpc.toml --record`` writes ``runs/signoff.csv``, the main figures of the
-last whole sign-off run of each level (run 019 for wpc, run 028 for wpc8), against which later runs are compared.
+last whole sign-off run of each level (run 019 for wpc, run 030 for wpc8), against which later runs are compared.
 
 Slack figures are at ss_100C_1v60 in mode func, with ideal clocks, 5% derates and 10% on the
 SRAMs, on the placed design unless the stage says otherwise. TNS is the sum over clk_wr,
@@ -313,3 +313,13 @@ rests on its typical-only model and is an estimate.
      - 0
      - ``SIGNOFF FAIL`` on one SRAM input slew (0.759 ns) after three rounds; the fourth round routed clean and was not judged, the build was lost; own clock report: every measure passes, clk_rww skew 0.428 ns at ss
      - 029-wpc8-taps-clear-of-macros
+   * - 030
+     - 8
+     - commit ``1dbcf25`` from an empty build folder to the GDS, with a fourth ECO round; ``signoff run --record`` and ``--release``, project scripts
+     - +0.392 extracted, func
+     - 0
+     - +0.079 func, +0.051 shift
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` (record); own clock report: every measure passes, clk_rww skew 0.428 ns at ss
+     - 030-wpc8-signoff

@@ -29,17 +29,17 @@ wpc8,bench_throughput_mbps,659.96
 wpc8,bench_tracks,8
 wpc8,bench_traffic_end_ns,451540
 wpc8,bench_traffic_start_ns,412653
-wpc8,cell_area_um2,459591
+wpc8,cell_area_um2,459321
 wpc8,core_area_um2,7.45739e+06
 wpc8,die_area_um2,7.51894e+06
-wpc8,excepted_endpoints,20208
+wpc8,excepted_endpoints,20392
 wpc8,exceptions,28
-wpc8,hold_slack_ns,0.052281
+wpc8,hold_slack_ns,0.050529
 wpc8,max_delays_ns,12
 wpc8,period_ns,12.121
-wpc8,power_mw,134.214
-wpc8,setup_slack_ns,0.142427
+wpc8,power_mw,134.013
+wpc8,setup_slack_ns,0.39164
 wpc8,synth_cells,45471
 wpc8,throughput_per_track_mbps,82.495
-wpc8,timed_endpoints,34863
-wpc8,wire_length_um,3.76963e+06
+wpc8,timed_endpoints,34972
+wpc8,wire_length_um,3.75129e+06

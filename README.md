@@ -14,7 +14,7 @@ eight-track level.
 | Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
 |---|---|---|---|---|---|---|
 | `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 (commit `6fda968`), repeated by run 026 |
-| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | signed off, run 028 (commit `479ca77`, release 1.1), clk_rww skew open there; the present flow (run 029, commit `1dbcf25`) meets that skew, and its sign-off is open (below) |
+| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | signed off, run 030 (commit `1dbcf25`); every clock measure met |
 
 ## wpc, seven tracks
 
@@ -36,6 +36,11 @@ build folders were gone, and gave SIGNOFF PASS with every figure equal to run 01
 project script passing. The shared flow changes made since for the eight-track level (commits
 `6f3e45a` and `479ca77`) leave wpc's clock tree and global routing databases bit for bit the
 same, so no later stage changes and run 019 stays its sign-off (`runs/026-wpc-clean-rebuild.rst`).
+The taps moved clear of the macros and the fourth ECO round (commit `1dbcf25`) are set for
+wpc8 alone: with that clock tree script, `make cts` for wpc wrote a tree database bit for bit
+equal to run 026's, and wpc's ECO keeps three rounds with unchanged settings
+(`runs/029-wpc8-taps-clear-of-macros.rst`). wpc was not rebuilt past the tree stage at that
+commit.
 The figures below come from run 019 unless the row names another run.
 
 | Target | Specification | Measured | Run |
@@ -77,54 +82,51 @@ tightest figures of the layout.
 ![Routed layout at eight tracks](doc/images/layout_wpc8.png)
 
 `wpc8` is the same top at `TRACKS` = 8, with eight SRAM macros in two columns of four, for the
-32-track head that four blocks serve. The picture shows the routed layout of run 028 as the
+32-track head that four blocks serve. The picture shows the routed layout of run 030 as the
 one above: the macros in the west part, logic in the channels and east of the macros, the
 clock trunks of clk_wr and clk_rww along the read-write channel and the clk_cfg trunk, and the
 notch. `make LEVEL=wpc8 image` writes it.
 
-The block is **signed off**. Run 028 built it with `make LEVEL=wpc8 NUM_THREADS=6 signoff` at the
-flow of commit `479ca77`, from synthesis to detailed placement in a build folder that began
-empty (those stages' inputs are the same at `a4fc955`), in which the clk_rww
-trunk has a second node and global routing puts back the first route of clock tree nets that
-its repairs stretched (runs 027 and 028). In this repository, on run 028's build,
+The block is **signed off**. Run 030 built commit `1dbcf25` with `make LEVEL=wpc8
+NUM_THREADS=6 gds` from an empty build folder, on a new machine, in 1 h 17 min. That flow moves
+the clock trunks' flip-flop taps clear of the SRAM macros (run 029) and runs a fourth ECO
+round; the layout is run 029's, whose first three ECO rounds it repeats bit for bit, with the
+fourth round added (`runs/030-wpc8-signoff.rst`). In this repository, on run 030's build,
 `signoff run signoff/wpc8.toml --record` gave `SIGNOFF PASS wpc8: 31 passed; not applicable: frozen, levels, record` and wrote the wpc8 rows of
-`runs/signoff.csv`, `signoff run signoff/wpc8.toml --release` gave `SIGNOFF PASS wpc8: 32 passed; not applicable: frozen, levels`. Every project script of `make
-LEVEL=wpc8 signoff` passed but one: the clock report measures a clk_rww skew of 0.699 ns at ss
-against the specification's 0.6 ns, which stays open (below). The figures below come from run
-028. Release 1.1 (tag `v1.1`, `doc/release-1.1.rst`) hands this layout over beside `wpc`.
+`runs/signoff.csv`, and every project script of `make LEVEL=wpc8 signoff` passed. The figures
+below come from run 030. Release 1.1 (tag `v1.1`) handed over run 028's layout, which missed
+the clk_rww skew.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 659 Mb/s at 8 tracks (locked) | 659.96 Mb/s | bench `workload` |
 | Latency, bit to driver pin | at most 9 cycles, equal on all tracks | 8 cycles on every track | bench `latency` |
-| Cells | 43,500 planned (ceiling 74,000) | 43,433 logic cells after synthesis (`synth_cells` 45,471 with buffers and ties), 56,941 placed with fillers left out | sign-off `size` |
-| Setup slack, ss, every mode | not negative | +0.142 ns (func and capture), +1.578 ns (shift) | sign-off `slack` |
-| Hold slack, ff, func / shift | not negative | +0.069 / +0.052 ns | sign-off `slack`, `make LEVEL=wpc8 worst_paths` |
-| Slew and load | 0.75 ns, and each pin's load limit | no pin over at ss, tt or ff | sign-off `electrical` |
-| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.248 / 2.965 ns | `make LEVEL=wpc8 clock_report`, extracted |
-| Skew in each domain, ss | at most 0.6 ns | 0.448 / **0.699** / 0.292 ns on clk_wr / clk_rww / clk_cfg: **clk_rww misses by 0.099 ns** | `make LEVEL=wpc8 clock_report`, extracted |
-| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.489 ns | `make LEVEL=wpc8 clock_report`, extracted |
-| `drv_data` register skew, ss | at most 0.4 ns | 0.202 ns | `make LEVEL=wpc8 clock_report`, extracted |
-| Port register spread, ss | within 0.45 ns | 0.249 / 0.209 / 0.109 ns on clk_wr / clk_rww / clk_cfg; sign-off's port skew 0.241 ns | `make LEVEL=wpc8 clock_report`, sign-off `clocks` |
-| Clocks at tt and ff | the same limits | every measure passes (clk_rww skew 0.416 / 0.267 ns) | `make LEVEL=wpc8 clock_report`, extracted |
-| Outline that 45% gives | 7,380,000 to 7,840,000 um2 (locked goal) | 3468.40 x 2167.84 um, 7.52 mm2, 45.7% routed; 45% gives 3498.49 x 2186.56 um, 7.65 mm2, also inside the goal | `make LEVEL=wpc8 outline`, sign-off `goals` |
-| IR drop | under 3% per rail | 0.49% (8.8 mV) | sign-off `ir` |
-| Power | reported | 134.2 mW on the bench's workload, 84.6 mW of it in the SRAM macros | sign-off `power` |
+| Cells | 43,500 planned (ceiling 74,000) | 43,433 logic cells after synthesis (`synth_cells` 45,471 with buffers and ties), 57,037 placed with fillers left out | sign-off `size`, `make LEVEL=wpc8 outline` |
+| Setup slack, ss, every mode | not negative | +0.392 ns (func and capture), +1.074 ns (shift) | sign-off `slack` |
+| Hold slack, ff, func / shift | not negative | +0.079 / +0.051 ns | sign-off `slack`, `make LEVEL=wpc8 worst_paths` |
+| Slew and load | 0.75 ns, and each pin's load limit | no pin over at ss, tt or ff (worst 0.675 ns at ss) | sign-off `electrical` |
+| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.183 / 2.683 ns | `make LEVEL=wpc8 clock_report`, extracted |
+| Skew in each domain, ss | at most 0.6 ns | 0.388 / 0.428 / 0.298 ns on clk_wr / clk_rww / clk_cfg | `make LEVEL=wpc8 clock_report`, extracted |
+| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.425 ns | `make LEVEL=wpc8 clock_report`, extracted |
+| `drv_data` register skew, ss | at most 0.4 ns | 0.236 ns | `make LEVEL=wpc8 clock_report`, extracted |
+| Port register spread, ss | within 0.45 ns | 0.303 / 0.209 / 0.107 ns on clk_wr / clk_rww / clk_cfg; sign-off's port skew 0.159 ns | `make LEVEL=wpc8 clock_report`, sign-off `clocks` |
+| Clocks at tt and ff | the same limits | every measure passes (clk_rww skew 0.252 / 0.154 ns) | `make LEVEL=wpc8 clock_report`, extracted |
+| Outline that 45% gives | 7,380,000 to 7,840,000 um2 (locked goal) | 3468.40 x 2167.84 um, 7.52 mm2, 45.7% routed; 45% gives 3498.31 x 2186.44 um, 7.65 mm2, also inside the goal | `make LEVEL=wpc8 outline`, sign-off `goals` |
+| IR drop | under 3% per rail | 0.49% (8.76 mV) | sign-off `ir` |
+| Power | reported | 134.0 mW on the bench's workload, 84.6 mW of it in the SRAM macros | sign-off `power` |
 | DRC, LVS, antennas | clean | 0, clean, 0 nets | sign-off `drc`, `lvs`, `antenna` |
 | RTL against the final netlist | every register paired and proved | 7 of 7 items | sign-off `rtl` |
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, and 100% of those that sign-off counts as control; the two survivors are listed under Open items | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, and 20 of 20 in control; the two survivors are listed under Open items | sign-off `mutants` |
 | Planted faults | each caught | 3 of 3 | sign-off `faults` |
 | Scan chains | 16, balanced, each within one domain | 16 chains of 424 bits shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make LEVEL=wpc8 scan_shift`, `scan_shift_final` |
 | Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make LEVEL=wpc8 capture_pulse`, `capture_pulse_sdf` |
 | Four-state simulation | no control output unknown after reset | 63 of 63 checks on the RTL and on the final netlist | `make LEVEL=wpc8 four_state_netlist` |
-| Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass, abstract trial passes | `make LEVEL=wpc8 handoff`, `abstract_trial` |
+| Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass (944 arcs within 1 ps), abstract trial passes | `make LEVEL=wpc8 handoff`, `abstract_trial` |
 
-The worst paths of each mode are in `runs/028-wpc8-worst-paths.txt` (`make LEVEL=wpc8
-worst_paths`). The worst setup path runs from the RW port of track 4's SRAM through 11
-repeaters to `g_track[4].u_shaper/entry[0]` (+0.142 ns). The latest clk_rww sinks hang on one
-tap of the western arm, `clk_rww_core_tap_down_16`, whose net of 699 um was routed with 1.76 mm
-of guides (0.574 ns of slew at ss); that tap sets the clk_rww skew.
+The worst paths of each mode are in `runs/030-wpc8-worst-paths.txt` (`make LEVEL=wpc8
+worst_paths`). The worst setup path runs from the RW port of track 6's SRAM through 14
+buffers and inverters to `g_track[6].u_shaper/entry[7]` (+0.392 ns).
 
 Runs 018 and 020 to 024 chose the arrangement, widened its channels and gave global routing
 the whole of met3 and met4 until it ended without overflow. Run 025 routed it, but sign-off
@@ -132,28 +134,16 @@ failed on the clk_rww trunk (0.99 ns of slew into ten taps, skew 0.80 ns), one a
 the abstract's strap check (`runs/025-eight-track-signoff.rst`). Run 027 found the causes at
 the tree and global routing stages: one stretch of 1.45 mm on clk_rww's western arm, and the
 repairs' incremental routes laying some tree nets two to five times as long as their first
-route (`runs/027-wpc8-trunk-split-and-guides.rst`).
+route (`runs/027-wpc8-trunk-split-and-guides.rst`). Run 028 was signed off and released (1.1),
+but its clk_rww skew was 0.699 ns at ss: one tap stood on the trunk line below a macro, and the
+router took its wire round the macro. Run 029 moved such taps into the channels beside the
+macros (0.428 ns), and run 030 signed that flow off.
 
 ## Open items
 
-- `wpc8` at the present flow: run 029 (`runs/029-wpc8-taps-clear-of-macros.rst`) moved 40 of
-  the 161 flip-flop taps along their trunks clear of the SRAM macros, and on its extracted
-  layout every measure of `make LEVEL=wpc8 clock_report` passes at ss, tt and ff (clk_rww skew
-  0.428 ns at ss, insertion 3.183 / 2.683 ns), and every project script passed. Its first
-  `signoff run --record` gave `SIGNOFF FAIL` on one pin: `g_track[0].u_sram/u_macro/din0[16]`
-  had 0.759 ns of slew at ss against 0.75 ns, behind a buffer of the third ECO round. A fourth
-  ECO round (commit `1dbcf25`) resized that buffer and routed clean, but the machine was replaced
-  before sign-off judged it, and the build was lost. Until a build of commit `1dbcf25` or later
-  gives `SIGNOFF PASS`, the signed-off eight-track layout is run 028's (release 1.1), and the
-  figures of the wpc8 table are run 028's.
-- `wpc8`, run 028 (release 1.1): the clk_rww skew is 0.699 ns at ss on the extracted layout,
-  against the specification's 0.6 ns (`make LEVEL=wpc8 clock_report` fails on it; tt and ff
-  pass). One tap
-  of the western arm, `clk_rww_core_tap_down_16`, drives 699 um to four leaves over 1.76 mm of
-  routed wire. Sign-off's `clocks` check, which judges the port skew, passes, and no sign-off
-  item is pending. Two attempts were made (runs 025 and 028), and a trial with smaller tap
-  regions showed that they do not shorten that tap net (run 028's record). Run 029 found the
-  cause, the tap's wire round a macro, and meets the limit at the present flow (above).
+- `wpc8`, run 028 (release 1.1, superseded by run 030): its clk_rww skew was 0.699 ns at ss,
+  over the specification's 0.6 ns. Run 030 meets it (0.428 ns) and is the signed-off layout;
+  the views of release 1.1 carry the miss.
 - The `wpc_host` line 193 mutant survives, with its own equivalence proof.
 - At eight tracks sign-off's draw of mutants leaves a second survivor (28 of 30 caught):
   `wpc_cfg_to_rww` line 38 with `cfg_rst_n` stuck at 0 in the logic of `dirty`, which
@@ -216,10 +206,11 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 
 A stage is redone when the content of its inputs or settings changes, not their dates.
 `NUM_THREADS` (default 8) is pinned so that runs repeat exactly, and it is one of the settings,
-so a different value redoes every stage. Runs 015 to 028 used `make NUM_THREADS=6`. On six
-threads the chain from synthesis to the GDS took 1 h 32 min for wpc (run 026) and about 2 h for
-wpc8 (run 028), most of it in global placement, detailed routing and the three ECO rounds;
-`make signoff` then takes about an hour more.
+so a different value redoes every stage. Runs 015 to 030 used `make NUM_THREADS=6`. On six
+threads the chain from synthesis to the GDS took 1 h 32 min for wpc (run 026, three ECO rounds)
+and 1 h 17 min for wpc8 (run 030, four ECO rounds, on another machine than run 028's 2 h), most of it in global
+placement, detailed routing and the ECO rounds; `make signoff` then takes about an hour more
+(run 030: sign-off 20 min and the project scripts 26 min, side by side).
 
 ## Repository
 
