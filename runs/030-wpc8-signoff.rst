@@ -50,7 +50,8 @@ In the repository on run 030's build, ``signoff run signoff/wpc8.toml -j 6 --rec
 of ``runs/signoff.csv``. A first attempt of it stopped at ``rebuilt`` alone, because the supply
 feed points (``build/wpc8/wpc_power.toml``, which ``make signoff`` builds first) had not been
 written; ``make LEVEL=wpc8 power_sources`` wrote them, equal to ``signoff/wpc8_power.toml``, and
-the whole run was repeated. Both runs gave the same figures.
+the whole run was repeated. Both runs gave the same figures. ``signoff run signoff/wpc8.toml -j 6
+--release`` then gave ``SIGNOFF PASS wpc8: 32 passed; not applicable: frozen, levels``.
 
 .. code-block:: text
 

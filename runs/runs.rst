@@ -321,5 +321,5 @@ rests on its typical-only model and is an estimate.
      - +0.079 func, +0.051 shift
      - 0
      - 0
-     - ``SIGNOFF PASS`` (record); own clock report: every measure passes, clk_rww skew 0.428 ns at ss
+     - ``SIGNOFF PASS`` (record and release); own clock report: every measure passes, clk_rww skew 0.428 ns at ss
      - 030-wpc8-signoff

@@ -93,8 +93,10 @@ the clock trunks' flip-flop taps clear of the SRAM macros (run 029) and runs a f
 round; the layout is run 029's, whose first three ECO rounds it repeats bit for bit, with the
 fourth round added (`runs/030-wpc8-signoff.rst`). In this repository, on run 030's build,
 `signoff run signoff/wpc8.toml --record` gave `SIGNOFF PASS wpc8: 31 passed; not applicable: frozen, levels, record` and wrote the wpc8 rows of
-`runs/signoff.csv`, and every project script of `make LEVEL=wpc8 signoff` passed. The figures
-below come from run 030. Release 1.1 (tag `v1.1`) handed over run 028's layout, which missed
+`runs/signoff.csv`, `signoff run signoff/wpc8.toml --release` then gave `SIGNOFF PASS wpc8: 32
+passed; not applicable: frozen, levels`, and every project script of `make LEVEL=wpc8 signoff`
+passed. The figures below come from run 030. Release 1.2 (tag `v1.2`, `doc/release-1.2.rst`)
+hands this layout over beside `wpc`. Release 1.1 (tag `v1.1`) handed over run 028's layout, which missed
 the clk_rww skew.
 
 | Target | Specification | Measured | Run |
