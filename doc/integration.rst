@@ -306,7 +306,7 @@ Clocks
      - clk_wr divided by two at the source
    * - clk_rww
      - notch, north face
-     - 82.5 MHz, timed at 83.3 MHz
+     - 82.5 MHz, timed at 83.3 MHz, at least 62 MHz
      - the read front end's timing recovery, asynchronous to the others
    * - clk_scan
      - south edge
@@ -649,14 +649,16 @@ Latencies
      - at most 8 clk_cfg edges
    * - AXI track access with clk_wr in reset
      - 1 to 2 clk_cfg edges, SLVERR
+   * - AXI access at or above ``0x1000 + 0x800 * T``
+     - 1 to 2 clk_cfg edges, DECERR
    * - domain reset port falling, rising
      - asserts at the 1st edge, releases at the 3rd or 4th edge of the domain's clock
    * - accumulator sweep after a clk_wr reset, ``CMD.clear`` or a new ``CTRL.k``
      - 1024 clk_wr cycles
-   * - measurement FIFO flush after a clk_rww reset
-     - within 32 clk_rww cycles with both clocks running
-   * - GAIN or CLAMP write to its use on clk_rww
-     - a few clk_rww cycles
+   * - measurement FIFO flush after a reset of clk_rww or clk_wr
+     - within 32 clk_rww cycles after the reset ends, with both clocks running
+   * - GAIN or CLAMP write response to its use on clk_rww
+     - within 32 clk_rww cycles
 
 What the abstract leaves to you
 -------------------------------

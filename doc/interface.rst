@@ -157,9 +157,9 @@ cycle ``n`` gives the drive word of track ``t`` in cycle ``n + 8``, and ``drv_va
 
 A bit with ``fmt_valid`` low is taken as 0. Its cell is a no-transition cell, the level does not
 change and it is not a following bit of any transition's index. A transition whose following
-bits fall into a gap is looked up with zeros there. While clk_wr is in reset, ``drv_valid`` is
-0, bits are taken as 0, and ``drv_data`` carries the no-transition code with level 0 once the
-pipeline has cleared.
+bits fall into a gap is looked up with zeros there. While clk_wr is in reset, bits are taken as
+0. From the second clk_wr edge after ``rst_wr_n`` falls, ``drv_valid`` is 0 and ``drv_data``
+carries the no-transition code with level 0.
 
 Read-back at the ports
 ----------------------
@@ -174,7 +174,9 @@ Host registers
 --------------
 
 Addresses are byte addresses and registers are 32 bits wide. Bits 1 and 0 of the address are
-ignored. Writes honour the byte strobes. Bits not listed read 0 and ignore writes.
+ignored. Writes honour the byte strobes. Bits not listed read 0 and ignore writes, and a write
+to ID, STATUS or ``DROPS[t]``, or to a bit of CMD other than bit 0, is answered OKAY and
+changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +205,12 @@ ignored. Writes honour the byte strobes. Bits not listed read 0 and ignore write
      - STATUS
      - RO
      -
-     - [0] sweep running, [1] rb_lol (synchronized), [2] clk_wr in reset, [3] clk_rww in reset
+     - [0] sweep running, [1] rb_lol (synchronized), [2] clk_wr in reset, [3] clk_rww in reset.
+       Bit 0 also reads 1 while clk_wr is in reset, and after a write that starts a sweep it
+       reads 1 from the write's response until the sweep ends. Bit 1 is ``rb_lol``
+       synchronized to clk_cfg, so it follows ``rb_lol`` also while clk_rww is stopped. Bit 3
+       is undefined until clk_rww has run for three cycles after power-up, because the clk_rww
+       domain reset comes from a flip-flop that only clk_rww clocks
    * - 0x0010
      - CLAMP
      - RW
@@ -246,16 +253,17 @@ effect.
 
 ``CTRL`` and the offsets act on the write path in the clk_wr cycle after the host write
 completes. A new ``CTRL.k`` acts only after the sweep that it starts, as the specification
-describes. GAIN and CLAMP act on clk_rww a few clk_rww cycles after the write.
+describes. GAIN and CLAMP act on clk_rww within 32 clk_rww cycles after the write's response.
 
 AXI4-Lite behaviour
 -------------------
 
 The slave serves one transaction at a time. It takes a write only when address and data are
 both valid, and raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. When a
-read and a write are both waiting, the slave alternates between them, starting with the write
-after a reset. A write is answered on the B channel only after it has been done, also for a
-track window, so writes are not posted. Responses are OKAY (00), SLVERR (10) and DECERR (11).
+read and a write are both waiting, the slave serves the kind that it did not serve last, and
+the write first after a reset. A write is answered on the B channel only after it has been
+done, also for a track window, so writes are not posted. Responses are OKAY (00), SLVERR (10)
+and DECERR (11).
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +276,8 @@ track window, so writes are not posted. Responses are OKAY (00), SLVERR (10) and
      - at most 8
    * - track access with clk_wr in reset
      - 1 to 2, SLVERR
+   * - address at or above ``0x1000 + 0x800 * T``
+     - 1 to 2, DECERR
 
 A track access is carried to clk_wr as a request toggle with held address and data, and is
 answered by a toggle of the same value with held read data. The host takes an answer only when
@@ -304,7 +314,7 @@ Requests that meet
    * - ``CMD.clear`` or a new ``CTRL.k`` while a sweep runs
      - the sweep restarts at word 0 on every track
    * - AXI read and AXI write waiting in the same cycle
-     - alternation, write first after a reset
+     - the kind that was not served last goes first, the write after a reset
    * - two measurements in one clk_rww cycle on different tracks
      - independent: each track has its own FIFO
    * - measurement and a full FIFO
@@ -322,7 +332,9 @@ Resets at the ports
      - completes with SLVERR. A write in the reset's own frame leaves its word either
        unchanged or written, and every other word unchanged
    * - track access while clk_wr is in reset
-     - SLVERR at once, no effect
+     - SLVERR at once, no effect. The slave judges the clk_wr domain reset at the clk_cfg edge
+       after the address handshake and while the access waits, so an access accepted in the
+       last cycles of the reset can be served normally
    * - first track access after clk_wr leaves reset
      - served normally in its frame, also while the reset's sweep runs
    * - register access while clk_wr or clk_rww is in reset
@@ -336,8 +348,7 @@ Resets at the ports
      - ignored
    * - first samples after clk_rww leaves reset
      - counted towards the nine valid samples. The first measurement is taken no earlier
-       than the ninth, and not before the FIFO's flush handshake has completed. With both
-       clocks running, the flush completes within 32 clk_rww cycles after the reset ends
+       than the ninth, and not before the FIFO's flush handshake has completed
    * - formatter bits while clk_wr is in reset
      - taken as 0, ``drv_valid`` low
    * - first bits after clk_wr leaves reset
@@ -345,13 +356,16 @@ Resets at the ports
        from 0
    * - measurements in a FIFO when either side is reset
      - discarded. None is delivered twice. None is delivered after the reset, except one
-       measurement when clk_rww was reset while clk_wr was stopped
+       measurement when clk_rww was reset while clk_wr was stopped. With both clocks running,
+       the flush completes within 32 clk_rww cycles after the reset of either side ends
    * - ``DROPS[t]`` around a reset of either FIFO side
-     - exact to within the eight words of the FIFO, since measurements that meet the flush are
-       discarded without counting
+     - the words in the FIFO at the reset, and every measurement made while either side is in
+       reset or flushing, are discarded without being counted. While clk_rww is in reset,
+       ``DROPS[t]`` keeps reading the count from before the reset, because no transfer runs
+       then, until the first transfer after the reset, within 32 clk_rww cycles of its end
    * - rst_rww_n or rst_cfg_n and the gain and clamp in use
-     - after either reset the read side uses the values that the host reads back, within a
-       few clk_rww cycles of the reset's end
+     - after either reset the read side uses the values that the host reads back, within 32
+       clk_rww cycles of the reset's end
 
 Test ports
 ----------

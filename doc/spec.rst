@@ -159,8 +159,10 @@ Muller error:
 A late transition leaves the sample at ``k`` short of the new level, so ``e`` is positive for
 a late transition of either polarity. For example, a rising transition sampled at -60 and +20
 instead of -40 and +40 gives ``e = +40``. The error is clamped to ``-CLAMP`` to ``+CLAMP`` and
-written to the track's FIFO as ``{pattern[7:0], error[11:0]}`` when sample ``k + 3`` arrives,
-with the pattern tag built from the levels as the index is.
+written to the track's FIFO as ``{pattern[7:0], error[11:0]}``, with the pattern tag built from
+the levels as the index is. The word reaches the FIFO at the second clk_rww edge after the edge
+that takes sample ``k + 3`` into the port registers. If clk_rww stops in between, the
+measurement waits in the measurement unit until the clock runs again.
 
 A tag and its error use the nine levels ``k - 5`` to ``k + 3``. A track writes a measurement
 only when all nine were valid and consecutive, so no tag is built from a level that was
@@ -174,8 +176,12 @@ Measurement FIFO
 
 Each track has an 8-word FIFO from clk_rww to clk_wr with Gray-coded pointers. A measurement
 that finds the FIFO full is dropped and counted in the track's 16-bit drop counter, which
-wraps. Measurements can arrive in every clk_rww cycle and the adapter takes at most one every
-four clk_wr cycles, so drops are normal under dense data and do not disturb adaptation.
+wraps. The write side judges full on its own copy of the read pointer, which passes three
+clk_rww stages, so a measurement can be dropped and counted while a word is free. This happens
+for a few clk_rww cycles after a word is read from a full FIFO, and after clk_rww restarts
+until that copy is updated. Measurements can arrive in every clk_rww cycle and the adapter
+takes at most one every four clk_wr cycles, so drops are normal under dense data and do not
+disturb adaptation.
 
 The two sides of a FIFO are reset by their own domains and agree on a restart by a
 four-phase handshake. A side that is reset blocks its port at once and keeps its pointer
@@ -271,7 +277,8 @@ A start while a sweep runs restarts it at word 0 on every track. A track that is
 uses every frame for the sweep, so its FIFO fills and further measurements are dropped and
 counted. A track that has finished while others still sweep discards a measurement in each
 frame. No measurement is accumulated from the start until every track has finished, and
-``k`` takes its new value only then. The few measurements still in a FIFO at that moment
+``k`` takes its new value only then. Every sweep, the one after a clk_wr reset included, ends
+with the adapters on ``CTRL.k``. The few measurements still in a FIFO at that moment
 are accumulated under the new ``k`` into accumulators that are all zero, with entries that
 did not change during the sweep. This keeps an accumulator that was filled under the old set count from
 stepping an entry under the new one. For example, an accumulator with count 100 and sum 4000 at
@@ -297,12 +304,12 @@ track's SRAM over AXI4-Lite. The address map is in the interface description. Re
 accesses complete in the clk_cfg domain. A track access is passed to clk_wr as a toggle with
 held address and data, waits for its frame, and returns as a toggle with held data. The answer
 carries the same toggle value as its request, so an answer can never be taken for an earlier
-request. A track access takes at most about twelve clk_wr cycles.
+request.
 
 Gain and clamp are sent to clk_rww by a four-phase handshake after every write of a GAIN or
 CLAMP register and after a reset of either side, so the read side always ends up with the
 values that you read back. Drop counters are returned to clk_cfg by a four-phase handshake
-that repeats continuously, so a DROPS read is at most a few clk_rww cycles old.
+that repeats continuously, so a DROPS read is at most 32 clk_rww cycles old.
 
 Clocks and modes
 ----------------
@@ -327,7 +334,7 @@ Clocks and modes
      - host
    * - clk_rww
      - notch, read front end's timing recovery
-     - 12.004 ns (83.3 MHz, for tape-speed drift)
+     - 12.004 ns (83.3 MHz, for tape-speed drift), range 62 to 83.3 MHz
      - 0.35 / 0.05 ns
      - measurement, FIFO write sides
    * - clk_scan
@@ -433,7 +440,9 @@ exceed two clk_rww cycles, so the clk_cfg side keeps its acknowledge high until 
 has ended instead. clk_rww lowers a request at most four of its cycles (48.5 ns) after the
 acknowledge rises at the first edge of the reset. A reset lasts at least two clk_cfg cycles, so
 with the two extra cycles the first request that clk_cfg can load after the reset is sampled at
-least three clk_cfg cycles (72.7 ns) after the acknowledge rose.
+least three clk_cfg cycles (72.7 ns) after the acknowledge rose. Three clk_rww cycles fit in
+48.5 ns above about 62 MHz, and four fit in 72.7 ns above about 55 MHz, which sets the lower end
+of the clk_rww range in Clocks and modes.
 
 ``rb_lol`` and ``scan_trigger`` are asynchronous and reach only synchronizer inputs.
 

@@ -66,7 +66,7 @@ The figures below come from run 019 unless the row names another run.
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Planted faults | each caught | 3 of 3 | sign-off `faults` |
-| Scan chains | 16, balanced, each within one domain | 16 chains of 379 bits shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make scan_shift`, `make scan_shift_final` |
+| Scan chains | 16, balanced, each within one domain | 16 chains of 277 (clk_wr), 315 (clk_rww) and 256 (clk_cfg) flip-flops shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make scan_shift`, `make scan_shift_final` |
 | Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make capture_pulse`, `make capture_pulse_sdf` |
 | Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL and on the final netlist | `make four_state`, `make four_state_netlist` |
 | Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass, abstract trial passes | `make handoff`, `make abstract_trial` |
@@ -121,7 +121,7 @@ the clk_rww skew.
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, and 20 of 20 in control; the two survivors are listed under Open items | sign-off `mutants` |
 | Planted faults | each caught | 3 of 3 | sign-off `faults` |
-| Scan chains | 16, balanced, each within one domain | 16 chains of 424 bits shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make LEVEL=wpc8 scan_shift`, `scan_shift_final` |
+| Scan chains | 16, balanced, each within one domain | 16 chains of 314 or 315 (clk_wr), 359 or 360 (clk_rww) and 280 (clk_cfg) flip-flops shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make LEVEL=wpc8 scan_shift`, `scan_shift_final` |
 | Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make LEVEL=wpc8 capture_pulse`, `capture_pulse_sdf` |
 | Four-state simulation | no control output unknown after reset | 63 of 63 checks on the RTL and on the final netlist | `make LEVEL=wpc8 four_state_netlist` |
 | Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass (944 arcs within 1 ps), abstract trial passes | `make LEVEL=wpc8 handoff`, `abstract_trial` |
