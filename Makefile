@@ -129,7 +129,7 @@ $(BUILD)/global_place.odb: $(STAMPS)/global_place.sum
 global_place: $(BUILD)/global_place.odb
 
 # Scan chains, stitched by placement
-$(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb flow/scan_stitch.tcl FORCE
+$(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/pin_registers.tcl FORCE
 	$(call stamp,STITCH)
 
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sum

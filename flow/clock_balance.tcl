@@ -10,9 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Group each clock's sinks by the buffer that drives them
-# The SRAMs are left as the builder clocks them, which is earlier than the flip-flops. Their
-# read data leaves on the falling edge and has half a cycle to its registers, while their
-# inputs have a whole cycle, so an early SRAM clock helps the binding paths.
+# An SRAM clock pin counts as a sink like a flip-flop, so the cell that drives it, its tap or
+# the buffer beside the pin, is a leaf of one load.
 proc leaf_groups {clock} {
   set groups [dict create]
   set loads [dict create]
@@ -20,7 +19,8 @@ proc leaf_groups {clock} {
     if {[string match u_ctrl_* [get_full_name $pin]]} {
       continue
     }
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    if {!$::env(CTS_BALANCE_SRAM_PINS) &&
+        [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -91,11 +91,21 @@ foreach clock $::env(CTS_BALANCE_CLOCKS) {
   }
 
   # Delay early taps first, with one chain ahead of a tap in place of one ahead of each leaf
+  # A tap that clocks an SRAM pin from its trunk driver, without a buffer beside the pin, is
+  # delayed as a tap of its own, because its driver feeds the other taps of the stretch.
   set taps [dict create]
   dict for {leaf pins} $groups {
     set input [lindex [get_pins -of_objects [dict get $cells_by_name $leaf] -filter "direction == input"] 0]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
     set tap [get_cells -of_objects $driver]
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getMaster] isBlock]} {
+      foreach load [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == input"] {
+        if {![dict exists $groups [get_full_name [get_cells -of_objects $load]]]} {
+          set tap [dict get $cells_by_name $leaf]
+          break
+        }
+      }
+    }
     dict set cells_by_name [get_full_name $tap] $tap
     dict lappend taps [get_full_name $tap] {*}$pins
   }

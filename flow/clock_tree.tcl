@@ -239,9 +239,9 @@ foreach {net_name orientation line} $::env(CTS_TRUNK_LINES) {
   set stem_sign [expr {$line >= $root_w ? 1 : -1}]
 
   # Group the sinks into tap regions and place each tap on the trunk path nearest to them
-  # Each macro clock pin gets a tap of its own with no leaf, so that the macro is clocked
-  # ahead of the flip-flops and the balance below never delays it. A tap for both pins of a
-  # macro drove wire round the macro to its far side, with 0.79 ns of slew at ss.
+  # Each macro clock pin gets a tap of its own with no leaf, which the balance delays like a
+  # leaf. A tap for both pins of a macro drove wire round the macro to its far side, with
+  # 0.79 ns of slew at ss.
   set groups [lmap group [bisect $flops $::env(CTS_TAP_MAX_SINKS) $tap_span] {list flops $group}]
   foreach iterm $macros {
     lappend groups [list macro [list [concat [iterm_point $iterm] $iterm]]]

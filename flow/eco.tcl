@@ -464,7 +464,20 @@ proc remove_leaf {name} {
 # arrives in time, within ECO_LEAF_MERGE_SPAN um, where that leaf has room for them
 # On run 014 one clk_wr leaf of four flip-flops, whose tap wire runs 1.7 mm round a macro,
 # still came 0.09 ns after every other leaf once its delay cell was out, and a leaf in time
-# stood 9 um away.
+# stood 9 um away. Room counts the spread too: on run 032 a leaf that took 22 sinks spanned
+# 391 um and gave 159 ps of clock slew at tt, over sign-off's 150 ps.
+proc sinks_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc merge_leaf {leaf leaves means} {
   set sinks [dict get $leaves $leaf]
   lassign [[$::block findInst $leaf] getLocation] x y
@@ -472,6 +485,7 @@ proc merge_leaf {leaf leaves means} {
   dict for {other pins} $leaves {
     if {$other eq $leaf || [dict get $means $other] > $::env(ECO_CLOCK_LATEST)} continue
     if {[llength $pins] + [llength $sinks] > $::env(CTS_LEAF_MAX_SINKS)} continue
+    if {[sinks_span [concat $pins $sinks]] > $::env(CTS_LEAF_SPAN) * [$::block getDefUnits]} continue
     lassign [[$::block findInst $other] getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$distance <= $::env(ECO_LEAF_MERGE_SPAN) * [$::block getDefUnits] &&

@@ -5,6 +5,9 @@ read_db [file join $build global_place.odb]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Move the SRAM read registers to their pins ahead of the chain order
+source flow/pin_registers.tcl
+
 # Match an instance name against a setting's pattern
 # Only * and ? are wildcards, so the brackets of a bus index match themselves.
 proc name_matches {name patterns} {

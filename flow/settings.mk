@@ -86,6 +86,10 @@ export STITCH_DATA_PIN := SCD
 # Synchronizer stages that feed another stage, kept from the chain ends. The pointer
 # synchronizers have three stages, so their middle stage counts too.
 export STITCH_SYNC_FIRST := *sync*/stage[0]* *_pointer_sync/stage[1]*
+# SRAM read registers of the pins that match move beside their pin ahead of the stitch, or with
+# a span in um to within that distance of it
+export STITCH_READ_REGISTER_PINS := dout*
+export STITCH_READ_REGISTER_SPAN := 0
 
 # Placement
 export PLACE_DENSITY := 0.50
@@ -132,6 +136,8 @@ export CTS_BALANCE_CLOCKS := clk_wr clk_rww clk_cfg
 export CTS_BALANCE_WINDOW := 0.25
 export CTS_BALANCE_TAP_WINDOW := 0.35
 export CTS_BALANCE_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_8
+# SRAM clock pins are balanced as leaves of one sink, or with 0 left one stage ahead
+export CTS_BALANCE_SRAM_PINS := 1
 export CTS_CFG_ROOT_PIN := u_cfg_mux/u_cell/X
 export CTS_CFG_DELAY_COARSE := sky130_fd_sc_hd__clkdlybuf4s50_2
 export CTS_CFG_DELAY_FINE := sky130_fd_sc_hd__clkbuf_2
@@ -185,3 +191,7 @@ export ECO_MACRO_PIN_GAP := 5
 export ECO_MACRO_LOAD_LIMIT := 0.02756
 # A late leaf with no delay cells moves its sinks to a leaf in time within this span, in um
 export ECO_LEAF_MERGE_SPAN := 100
+# Four rounds, the last on the third round's routed result
+# Run 033's third round took a slew repair buffer to buf_16 on a wire whose routed slew stayed
+# at 0.834 ns at ss, and no round was left to split the wire.
+export ECO_ROUNDS := 4

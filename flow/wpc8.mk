@@ -55,3 +55,12 @@ export CTS_TAP_CLEAR_MACROS := clk_wr_core clk_rww_core clk_cfg_core
 # Run 029's third round buffered five SRAM data inputs of track 0 with a buf_8 whose routed
 # wire gave 0.759 ns of slew at ss, over the 0.75 ns limit, and no round was left to see it.
 export ECO_ROUNDS := 4
+
+# Keep the SRAM clock pins one stage ahead and the read registers where placement puts them
+# Balanced with the flip-flops, the SRAMs need their read registers at the pins, and at eight
+# tracks every placement of them tried overflowed global routing: beside the pins 274
+# overflows, within 250 um of them 161 (run 032), and within 500 um the repairs' incremental
+# route stopped on congestion (run 034). This level therefore builds run 030's layout, whose
+# clk_wr skew over every sink misses the specification (run 031).
+export CTS_BALANCE_SRAM_PINS := 0
+export STITCH_READ_REGISTER_PINS := none

@@ -301,17 +301,25 @@ foreach name $domains {
   lappend extremes [format "%-8s latest sink    %8.3f ns  %s" $name $high_late $latest]
 }
 
-# Skew within each domain
+# Skew within each domain, over flip-flops and SRAM clock pins
 foreach name $domains {
-  lassign [arrivals [dict get $registers $name]] count low_early low_late earliest high_late latest
+  set sinks [concat [dict get $registers $name] [dict get $macros $name]]
+  lassign [arrivals $sinks] count low_early low_late earliest high_late latest
   judge skew $name $count $low_late $high_late [expr {$high_late - $low_late}] $skew_limit
-  lappend extremes [format "%-8s earliest flop  %8.3f ns  %s" $name $low_late $earliest]
-  lappend extremes [format "%-8s latest flop    %8.3f ns  %s" $name $high_late $latest]
+  lappend extremes [format "%-8s earliest sink  %8.3f ns  %s" $name $low_late $earliest]
+  lappend extremes [format "%-8s latest sink    %8.3f ns  %s" $name $high_late $latest]
+  if {[llength [dict get $macros $name]] > 0} {
+    lassign [arrivals [dict get $macros $name]] count low_early low_late earliest high_late latest
+    lappend extremes [format "%-8s earliest SRAM  %8.3f ns  %s" $name $low_late $earliest]
+    lappend extremes [format "%-8s latest SRAM    %8.3f ns  %s" $name $high_late $latest]
+  }
 }
 
-# Skew from clk_wr to clk_cfg
-lassign [arrivals [dict get $registers clk_wr]] write_count low_early write_low earliest write_high
-lassign [arrivals [dict get $registers clk_cfg]] host_count low_early host_low earliest host_high
+# Skew from clk_wr to clk_cfg, over every sink of both
+lassign [arrivals [concat [dict get $registers clk_wr] [dict get $macros clk_wr]]] \
+  write_count low_early write_low earliest write_high
+lassign [arrivals [concat [dict get $registers clk_cfg] [dict get $macros clk_cfg]]] \
+  host_count low_early host_low earliest host_high
 set cross [expr {max($write_high - $host_low, $host_high - $write_low)}]
 judge "skew to clk_cfg" clk_wr [expr {$write_count + $host_count}] \
   [expr {min($write_low, $host_low)}] [expr {max($write_high, $host_high)}] $cross $skew_limit
@@ -401,8 +409,8 @@ dict for {controller names} $excluded {
 note "Parasitics $parasitics. SRAM from its typical view."
 note "Rising-edge arrivals from the clock port, with the modelled port driver and the SDC's derates."
 note "Insertion runs from the earliest early to the latest late arrival at flip-flops and macros."
-note "Skews and spreads use late arrivals, and the domain skews count flip-flops only."
-note "Skew to clk_cfg is the largest difference between a clk_wr and a clk_cfg flip-flop."
+note "Skews and spreads use late arrivals. Skews count every sink, SRAM clock pins included."
+note "Skew to clk_cfg is the largest difference between a clk_wr and a clk_cfg sink."
 note "The $excluded_count registers of [join $controllers { and }] are left out."
 note ""
 note [format "%-22s %-8s %6s %8s %8s %8s %8s  %s" Measure Clock Pins "Min ns" "Max ns" \

@@ -25,6 +25,7 @@ if {![info exists ::env(WORST_MODE)]} {
     shift   hold  ff_n40C_1v95
     capture setup ss_100C_1v60
     capture hold  ff_n40C_1v95
+    func    read  ss_100C_1v60
   }
 
   # Check the inputs before any session starts
@@ -166,8 +167,20 @@ foreach line [split [sta::redirect_string_end] "\n"] {
 }
 
 # Find the worst path end over every path group
-set delay [expr {$side eq "setup" ? "max" : "min"}]
-set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+# The read check takes the worst setup path from the SRAM read data pins, whose data leaves
+# on the falling edge.
+set delay [expr {$side eq "hold" ? "min" : "max"}]
+set check [expr {$side eq "read" ? "setup" : $side}]
+set from {}
+if {$side eq "read"} {
+  set douts [get_pins -quiet -hierarchical */u_macro/dout*]
+  if {[llength $douts] == 0} {
+    stop "no SRAM read data pins"
+  }
+  set from [list -from $douts]
+}
+set ends [find_timing_paths {*}$from -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+  -sort_by_slack]
 if {[llength $ends] == 0} {
   stop "no constrained $delay path in $sdc"
 }
@@ -202,16 +215,16 @@ proc describe {pin} {
 if {[$end is_path_delay]} {
   set kind "[expr {$delay eq "max" ? "set_max_delay" : "set_min_delay"}] bound"
 } elseif {[$end is_output_delay]} {
-  set kind "output $side"
+  set kind "output $check"
 } elseif {[$end is_gated_clock]} {
-  set kind "clock gating $side"
+  set kind "clock gating $check"
 } else {
   set kind [$end check_role]
 }
 set slack [ns [$end slack]]
 set required [ns [$end data_required_time]]
 set margin [ns [$end margin]]
-set margin_name [expr {[$end is_output_delay] ? "output delay" : "$side time"}]
+set margin_name [expr {[$end is_output_delay] ? "output delay" : "$check time"}]
 set data_arrival [ns [$end data_arrival_time]]
 set end_pin [$end pin]
 set path [$end path]
