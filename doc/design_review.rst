@@ -6,8 +6,8 @@ findings below were worked by hand. DR-20 to DR-25 come from a later reading of 
 of the revised specification, which changed the reset and FIFO schemes. DR-34 to DR-41 come
 from a review of the clock tree section (trunks, taps and leaves, run 009) from the requirements
 and the specification alone, and DR-42 to DR-47 from a review of the ECO's clock repair in the
-same way. DR-48 to DR-53 come from a review of release 1.0, and DR-54 to DR-60 from the
-eight-track level.
+same way. DR-48 to DR-53 come from a review of release 1.0, DR-54 to DR-60 from the
+eight-track level, DR-61 from run 028 and DR-62 from run 032.
 Each row names the test or run that covers it. A row stays open until that test or run exists
 and passes, and the status column names the run that closed it.
 
@@ -276,11 +276,14 @@ and passes, and the status column names the run that closed it.
        latest flip-flop of its domain (a far tap with a full leaf against an SRAM tap on the same
        driver), over the 0.6 ns domain skew.
      - serious
-     - Not changed. The domain skew counts flip-flops, as the specification now states, and
-       the SRAMs are early on purpose because their read data has half a cycle. Paths to and
-       from the SRAMs are timed with their real arrivals.
-     - sign-off setup and hold in every mode and corner on the routed layout, run 010
-     - closed: run 010, setup +0.57 ns and hold +0.07 ns at worst over every mode and corner
+     - The skew limits count every clock sink, SRAM clock pins included, and the balance delays
+       each SRAM clock pin's tap like a leaf. Each ``dout`` pin's register stands beside its pin,
+       so the half-cycle read paths hold without an early SRAM clock. At eight tracks every
+       placement of these registers tried failed global routing (runs 032 and 034), and that
+       level keeps run 030's tree.
+     - ``make clock_report`` over every sink on the extracted layout at ss, tt and ff; sign-off
+       setup in every mode; run 031 (both released layouts fail, 1.470 and 1.496 ns)
+     - closed at seven tracks: run 033, clk_wr skew 0.593 ns at ss over 1,956 sinks, SRAM clock pins from 2.931 to 3.188 ns; open at eight tracks, run 030 at 1.496 ns, listed in ``signoff/pending``
    * - DR-35
      - Taps sit on the trunk while the regions of the south margin, the read channel and the
        north margin lie 0.6 to 1.2 mm away round a macro. A 2.2 mm tap net of 480 fF gives
@@ -299,7 +302,7 @@ and passes, and the status column names the run that closed it.
      - The leaf window is domain-wide, so a leaf can't be more than 0.25 ns from the latest
        leaf whatever its tap. The specification says so, and skew is measured with the derate.
      - ``make clock_report`` at ss, tt and ff
-     - closed: run 010 passes every skew at tt and ff; the ss miss is DR-35's
+     - closed: run 010 passes every skew over flip-flops at tt and ff; the ss miss is DR-35's
    * - DR-37
      - The stage table's rows summed to 2.89 ns against a total of 3.08 ns.
      - minor
@@ -349,7 +352,7 @@ and passes, and the status column names the run that closed it.
        leaf falls below the earliest leaf of its clock. A leaf that can't be brought in keeps
        its cells and its miss stands.
      - ``make clock_report`` at ss, tt and ff on the extracted layout after the ECO
-     - closed: run 016, every measure passes at every corner, clk_wr skew 0.51 ns at ss
+     - closed: run 016, every measure over flip-flops passes at every corner, clk_wr skew 0.51 ns at ss
    * - DR-43
      - A leaf made earlier launches earlier, so hold from it into unchanged leaves shrinks,
        in shift too, and a falling-edge SRAM read that it captures loses setup.
@@ -477,3 +480,12 @@ and passes, and the status column names the run that closed it.
      - At eight tracks (``CTS_TAP_CLEAR_MACROS``) such a tap moves along the trunk into the channel beside the macro, 5 um past its halo; 40 of 161 flip-flop taps moved. wpc keeps its tree, which met every clock limit routed (its tree database is bit for bit that of run 026 with the new script).
      - tap nets' guides at global routing, ``make LEVEL=wpc8 clock_report`` on the extracted layout
      - closed: run 029, clk_rww skew 0.428 ns at ss; the tap of that region drives 0.398 ns of slew; signed off by run 030
+   * - DR-62
+     - The ECO moves the sinks of a late leaf to the nearest leaf in time within 100 um that has
+       room for their count, whatever their spread: on run 032 a clk_wr leaf took 22 sinks and
+       drove 29 over 391 um, 159 ps of clock slew at tt against sign-off's 150 ps.
+     - serious
+     - A merge must also keep the group within the leaf span (200 um half-perimeter); a late
+       leaf with no such target stays where it is.
+     - sign-off ``clocks`` on the extracted layout
+     - closed: run 033, sign-off ``clocks`` 24 of 24

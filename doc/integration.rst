@@ -6,15 +6,20 @@ engine for seven tracks, with its own outline, pins, power grid and timing views
 in the chip, and what its abstract leaves to you. The ports and registers are described in
 Interface of wpc.
 
-Every figure below comes from run 019, the signed-off layout, unless the text names another
-run. The last section gives the eight-track block's own figures. Release 1.0 (tag ``v1.0``) was built as run 016, and run 017 repeated it bit for bit.
-Run 019 starts from run 017's build at the clock tree stage. Its tree buffers the SRAM clock
-pins, every clock net is marked as a clock, and its ECO deletes cells that drive nothing and
-repairs setup. It was built with ``make NUM_THREADS=6 gds`` and then ``make NUM_THREADS=6
-signoff``, and ``signoff run signoff/wpc.toml --record`` on that build gave ``SIGNOFF PASS``,
-with 31 checks passed and none failed. No pin is over its slew, capacitance or fanout limit at
-any corner. The project's own scripts passed, the clock report, the checks of the views and
-the abstract trial among them. Figures that involve an SRAM path rest on the SRAM's
+The signed-off layout is run 033. It has run 019's floorplan, pins, grid and constraints, and
+clocks the SRAM clock pins with the flip-flops, with each SRAM read register placed at its
+pin. It is built by commit ``eec9f69`` (the run record tells how), and ``signoff run
+signoff/wpc.toml --record`` on that build gave ``SIGNOFF PASS``, with 31 checks passed and
+none failed. No pin is over its slew,
+capacitance or fanout limit at any corner. The project's own scripts passed, the clock report,
+the checks of the views and the abstract trial among them, but for the four-state simulation
+of the final netlist, whose reads of track 1's accumulators return unknown data (2 of 59
+checks, listed in the README). The clock arrivals and the sign-off
+figures below come from run 033. The other figures (the view comparisons, the reference
+arrivals and port slacks of the hand-off SDC, the clk_cfg window, the capture pulses, power
+and the abstract trial) come from run 019, the earlier layout, and were not read again on run
+033, so take the views that ``make handoff`` writes as the reference. The last section gives
+the eight-track block's own figures. Figures that involve an SRAM path rest on the SRAM's
 typical-only timing model and are estimates.
 
 Views
@@ -314,11 +319,10 @@ Clocks
      - the tester, held low during an at-speed capture
 
 Each clock runs from its pin through the block's own tree. The table gives the insertion
-delay from the clock pin to the block's registers and macros, and the skew across the
-flip-flops of each domain, as ``make clock_report`` read them on the extracted layout of run
-019, with a ``sky130_fd_sc_hd__buf_4`` driving the pin and the 5% derate. The early end of
-the clk_wr range is the SRAMs, which are clocked ahead of the flip-flops on purpose because
-their read data leaves on the falling edge.
+delay from the clock pin to the block's registers and macros, and the skew across every clock
+sink of each domain, SRAM clock pins included, as ``make clock_report`` read them on the
+extracted layout of run 033, with a ``sky130_fd_sc_hd__buf_4`` driving the pin and the 5%
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -329,29 +333,27 @@ their read data leaves on the falling edge.
      - Insertion, ff_n40C_1v95
      - Skew, ss / tt / ff
    * - clk_wr
-     - 1.568 to 3.205 ns
-     - 0.834 to 1.799 ns
-     - 0.550 to 1.198 ns
-     - 0.531 / 0.361 / 0.248 ns
+     - 2.552 to 3.414 ns
+     - 1.379 to 1.907 ns
+     - 0.906 to 1.267 ns
+     - 0.593 / 0.383 / 0.266 ns
    * - clk_rww
-     - 2.058 to 2.735 ns
-     - 1.089 to 1.485 ns
-     - 0.702 to 0.967 ns
-     - 0.457 / 0.281 / 0.192 ns
+     - 2.170 to 2.840 ns
+     - 1.154 to 1.547 ns
+     - 0.745 to 1.001 ns
+     - 0.439 / 0.271 / 0.177 ns
    * - clk_cfg
-     - 2.394 to 2.993 ns
-     - 1.323 to 1.666 ns
-     - 0.881 to 1.106 ns
-     - 0.344 / 0.203 / 0.132 ns
+     - 2.588 to 3.196 ns
+     - 1.429 to 1.777 ns
+     - 0.951 to 1.180 ns
+     - 0.332 / 0.196 / 0.128 ns
 
 The specification allows 3.5 ns of insertion on clk_wr and clk_rww at ss and 0.6 ns of skew in
-each domain and from clk_wr to clk_cfg. On run 019 the clock report passes every measure at
-every corner. At ss the latest clk_wr flip-flop sees 3.205 ns, the clk_wr skew is 0.531 ns
-and the skew from clk_wr to clk_cfg is 0.556 ns. The tree is repaired on the extracted wires after
-routing, in three rounds of the ECO stage, as the specification's section Clock tree
-describes. On run 019 the first round took eleven delay cells out ahead of ten late clk_wr
-leaves. The second round moved the sinks of three of the ten, still late once routed, to
-earlier leaves nearby, and the third round found nothing left to repair in the tree. Balance your tree to the arrivals above.
+each domain and from clk_wr to clk_cfg. On run 033 the clock report passes every measure at
+every corner. At ss the latest clk_wr sink sees 3.414 ns, the clk_wr skew is 0.593 ns and
+the skew from clk_wr to clk_cfg is 0.551 ns. The tree is repaired on the extracted wires
+after routing, in four rounds of the ECO stage, as the specification's section Clock tree
+describes. Balance your tree to the arrivals above.
 
 The Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the range
 over every register and macro of a clock, without the pin's driver. They include the trigger
@@ -365,8 +367,8 @@ The block times every path between clk_wr and clk_cfg as an ordinary synchronous
 both clocks starting at zero and no synchronizer between them. Every clk_cfg rising edge must
 therefore arrive at the block's clk_cfg pin together with a clk_wr rising edge at its clk_wr
 pin. Inside the block the clk_cfg tree is delayed at its root so that the mean arrival of its
-flip-flops lies -0.08, -0.04 and -0.02 ns after that of the clk_wr flip-flops at ss, tt and ff
-(run 019, ``make clock_report``).
+flip-flops lies 0.020, 0.017 and 0.014 ns after that of the clk_wr flip-flops at ss, tt and ff
+(run 033, ``make clock_report``).
 
 The slack of the paths between the two domains sets how far apart the two edges may arrive
 at the pins. With clk_cfg arriving later than clk_wr by a positive amount, the paths into
@@ -684,10 +686,11 @@ The eight-track block, wpc8
 ---------------------------
 
 ``wpc8`` is the same top module at eight tracks (``make LEVEL=wpc8``). Everything above holds
-for it unless this section gives its own figure. Its figures come from run 030, signed off
-with ``signoff run signoff/wpc8.toml``, on which every project script passed. Run 030 moved
+for it unless this section gives its own figure. Its figures come from run 030, which passed
+``signoff run signoff/wpc8.toml`` and every project script of its day, but whose clk_wr skew
+over every sink misses the specification (run 031), so it is not signed off. Run 030 moved
 taps of the clock trunks clear of the macros; its outline, pins and supply straps are those of
-run 028 (release 1.1), whose clk_rww skew missed the specification.
+run 028 (release 1.1).
 
 Views
 ~~~~~
@@ -913,8 +916,8 @@ Clocks
 
 The clock pins stand on the same edges: clk_wr on the west edge at 1034 um, clk_rww on the
 notch's north face at 2101 um, clk_cfg on the north edge at 2062 um. ``make LEVEL=wpc8
-clock_report`` on the extracted layout of run 030, with the same driver and derate as above,
-reads:
+clock_report`` on the extracted layout of run 030, with the same driver and derate as above and
+the skew over every sink of a domain (run 031), reads:
 
 .. list-table::
    :header-rows: 1
@@ -928,7 +931,7 @@ reads:
      - 1.525 to 3.183 ns
      - 0.808 to 1.777 ns
      - 0.533 to 1.180 ns
-     - 0.388 / 0.261 / 0.187 ns
+     - 1.496 / 0.883 / 0.592 ns
    * - clk_rww
      - 2.039 to 2.683 ns
      - 1.098 to 1.467 ns
@@ -940,10 +943,11 @@ reads:
      - 0.919 to 1.127 ns
      - 0.298 / 0.173 / 0.109 ns
 
-Insertion stays inside 3.5 ns at ss on clk_wr and clk_rww, and every skew meets 0.6 ns at
-every corner. The skew from clk_wr to clk_cfg is 0.425 ns at ss, 0.245 ns at tt and 0.163 ns at
-ff. The port registers spread by 0.303 (clk_wr), 0.209 (clk_rww) and 0.107 ns (clk_cfg) at ss;
-sign-off's port skew, against the ports' mean, is at most 0.159 ns.
+Insertion stays inside 3.5 ns at ss on clk_wr and clk_rww, but the SRAM clock pins arrive ahead
+of the flip-flops, so the clk_wr skew misses 0.6 ns at ss and tt, and so does the skew from
+clk_wr to clk_cfg (1.370 ns at ss, 0.811 ns at tt, 0.538 ns at ff). This layout is therefore not
+signed off. The port registers spread by 0.303 (clk_wr), 0.209 (clk_rww) and 0.107 ns (clk_cfg)
+at ss; sign-off's port skew, against the ports' mean, is at most 0.159 ns.
 Balance your tree to the arrivals above, or to the Liberty view's clock tree arcs.
 
 The window for clk_cfg against clk_wr at the pins, read as for seven tracks (OpenROAD's timer

@@ -67,7 +67,9 @@ every project script of ``make signoff`` passed. All figures are at the slow cor
    * - Clock insertion, clk_wr / clk_rww
      - 3.19 / 2.75 ns (limit 3.5 ns)
    * - Skew, clk_wr / clk_rww / clk_cfg, and clk_wr to clk_cfg
-     - 0.51 / 0.38 / 0.32 ns and 0.52 ns (limit 0.6 ns)
+     - 0.51 / 0.38 / 0.32 ns and 0.52 ns over flip-flops (limit 0.6 ns); the SRAM clock pins,
+       clocked ahead of the flip-flops, were not counted and this layout was not measured with
+       them
    * - Slew and load
      - no pin over its limit at any corner
    * - Power, IR drop

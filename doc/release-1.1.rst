@@ -48,7 +48,8 @@ All figures are at ss_100C_1v60 unless the row says otherwise.
    * - Clock insertion, clk_wr / clk_rww
      - 3.248 / 2.965 ns (limit 3.5 ns)
    * - Skew, clk_wr / clk_rww / clk_cfg, and clk_wr to clk_cfg
-     - 0.448 / 0.699 / 0.292 ns and 0.489 ns (limit 0.6 ns; clk_rww misses)
+     - 0.448 / 0.699 / 0.292 ns and 0.489 ns over flip-flops (limit 0.6 ns; clk_rww misses); the
+       SRAM clock pins, clocked ahead of the flip-flops, were not counted
    * - Slew and load
      - no pin over its limit at any corner
    * - Power, IR drop
@@ -59,7 +60,9 @@ All figures are at ss_100C_1v60 unless the row says otherwise.
 Open
 ----
 
-Nothing stands in ``signoff/pending``. The project's own clock report fails one measure of
-``wpc8``: the clk_rww skew at ss is 0.699 ns against the specification's 0.6 ns, set by one tap
+Nothing stood in ``signoff/pending`` at this release. Counted over every sink, its ``wpc``
+layout (run 019) misses the clk_wr skew, 1.470 ns at ss (run 031), and run 028 was not measured
+that way. The project's own clock report failed one measure of ``wpc8``: the clk_rww skew at ss
+was 0.699 ns against the specification's 0.6 ns, set by one tap
 of the western arm of the clk_rww trunk whose net is routed over 1.76 mm (run 028). Setup and
 hold are met with it, and sign-off's port skew passes. The README lists the other weak points.

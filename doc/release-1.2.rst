@@ -47,7 +47,8 @@ All figures are at ss_100C_1v60 unless the row says otherwise.
    * - Clock insertion, clk_wr / clk_rww
      - 3.183 / 2.683 ns (limit 3.5 ns)
    * - Skew, clk_wr / clk_rww / clk_cfg, and clk_wr to clk_cfg
-     - 0.388 / 0.428 / 0.298 ns and 0.425 ns (limit 0.6 ns)
+     - 0.388 / 0.428 / 0.298 ns and 0.425 ns over flip-flops; over every sink, SRAM clock pins
+       included, clk_wr 1.496 ns and clk_wr to clk_cfg 1.370 ns (run 031), over the 0.6 ns limit
    * - Slew and load
      - no pin over its limit at any corner
    * - Power, IR drop
@@ -58,6 +59,8 @@ All figures are at ss_100C_1v60 unless the row says otherwise.
 Open
 ----
 
-Nothing stands in ``signoff/pending``. The integration notes' window for clk_cfg against
+Nothing stood in ``signoff/pending`` at this release. Counted over every sink, its ``wpc8``
+layout misses the clk_wr skew (run 031), which ``signoff/pending`` now lists. The integration
+notes' window for clk_cfg against
 clk_wr at the pins was read on run 028 and not again on run 030. The README lists the other
 weak points.

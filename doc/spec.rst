@@ -116,7 +116,7 @@ all tracks. The specification's bound is nine cycles, and the spare cycle is hel
      - read-port pins
    * - 6
      - lookup register, from ``dout1``, valid after the falling edge
-     - at the ``dout1`` pins
+     - at the ``dout1`` pins, at seven tracks
    * - 7
      - shaping register
      - beside the macro
@@ -132,7 +132,16 @@ The read data of both macro ports is valid about 0.6 ns after the falling edge o
 in the typical-only model. With the 10% derate, the lookup register and the adapter's capture
 register keep roughly 4.7 ns of the 12.121 ns period at the slow corner, so nothing but the
 bypass multiplexer stands between ``dout1`` and the lookup register, and nothing between
-``dout0`` and the adapter's capture register.
+``dout0`` and the adapter's capture register. Before the chains are stitched, each ``dout``
+pin's register, with the bypass multiplexer ahead of a lookup register, is moved just outside
+the macro's halo across from its pin (``STITCH_READ_REGISTER_PINS``). The routed ``dout`` nets
+still leave their met4 pins in detours that global routing's repair buffers. On the
+seven-track layout of run 033 the worst read path, from ``dout1[7]`` of track 3 through 12
+buffers to its lookup register, keeps +0.197 ns at ss with the SRAM clock pins balanced with
+the flip-flops. At eight tracks every placement of these registers near the pins that was
+tried failed global routing (runs 032 and 034), so that level leaves them where placement puts
+them and clocks its SRAMs one stage ahead of the flip-flops, as run 030 did, and misses the
+domain skew (run 031).
 
 Adaptation
 ----------
@@ -613,7 +622,7 @@ leaf buffer.
    * - clk_wr
      - west edge, 1343 um
      - east along the read-write channel at 1280 um, 3.0 mm, node at 1.5 mm
-     - 1956 flip-flops, 14 SRAM clock pins (two on each of the seven SRAMs)
+     - 1942 flip-flops, 14 SRAM clock pins (two on each of the seven SRAMs)
    * - clk_rww
      - notch's north face, 1968 um
      - up a 0.4 mm stem to 1340 um, then west 1.2 mm and east 1.0 mm
@@ -640,9 +649,10 @@ The tree is built by its own script, not by the tree builder, in these steps:
    clock arrives in its own polarity and a clkinv_16 behind the express inverter. Every path thus
    passes zero or two inverters. A clkbuf_16 driving 34 taps over 1.5 mm had given 0.83 ns of
    slew.
-4. Every SRAM clock pin gets a tap of its own with no leaf, so that the SRAMs are clocked one
-   stage ahead of the flip-flops. Their read data leaves on the falling edge and has half a cycle
-   to its registers.
+4. Every SRAM clock pin gets a tap of its own with no leaf. The cell that drives the pin, its
+   tap or the clkbuf_16 beside a pin more than 200 um from the tap, is balanced in step 5 as a
+   leaf of one sink. The eight-track level leaves these cells out of the balance
+   (``CTS_BALANCE_SRAM_PINS``), so its SRAMs are clocked one stage ahead of the flip-flops.
 5. Delay cells (clkdlybuf4s50_2 of about 0.9 ns and clkbuf_2 of about 0.17 ns at ss) then bring
    the early taps as a whole to within 0.35 ns of the latest tap, and every leaf of the domain to
    within 0.25 ns of the domain's latest leaf. They also delay the clk_cfg root to the mean
@@ -667,19 +677,19 @@ The tree is built by its own script, not by the tree builder, in these steps:
      load gave the pins 0.85 and 0.89 ns of slew.
 
    * A leaf that is still late with no delay cells left moves its sinks to the nearest leaf
-     of its clock that arrives in time, within 100 um and with room for them. The cells ahead
+     of its clock that arrives in time, within 100 um and with room for them, at most 30 sinks
+     within the 200 um span of step 1 together. The cells ahead
      of it stay as an unconnected load of the tree, so the trunk keeps its routed wire.
 
    The stage then repairs data slew, SRAM output loads and hold in func and shift on the same
-   wires and routes the changes. It runs three times (``ECO_ROUNDS``), each time on the last
-   round's routed result, because routing the changes moves some slews by 0.1 ns. The eight-track
-   level runs it four times: on run 029 a buffer that the third round put ahead of five SRAM
-   data inputs left one of them at 0.759 ns of slew once routed, with no round left to see it;
-   the fourth round of run 030 resized it and two others.
+   wires and routes the changes. It runs four times (``ECO_ROUNDS``), each time on the last
+   round's routed result, because routing the changes moves some slews by 0.1 ns. After three
+   rounds, a buffer ahead of five SRAM data inputs left one of them at 0.759 ns of slew once
+   routed at eight tracks (run 029), and at seven tracks a wire behind a buf_16 stayed at
+   0.834 ns (run 033); the fourth round repaired both.
 
-The skew limits count flip-flops only, with the 5% derate. The SRAM clock pins arrive earlier
-on purpose, and the paths to and from them are timed with their real arrivals in every mode and
-corner. The ten registers of the two clock controllers run on the port clock ahead of the gate,
+The skew limits count every clock sink of a domain, flip-flops and SRAM clock pins, with the 5%
+derate. The ten registers of the two clock controllers run on the port clock ahead of the gate,
 and their only path into the tree is the gate's enable, so they are outside the balanced tree.
 
 clk_scan enters on the south edge and reaches the test multiplexers of the three domains on the
@@ -720,8 +730,9 @@ the number of stages, not by the wire.
      -
      - 3.08 ns
 
-On the extracted layout of run 016 the latest clk_wr sink is reached in 3.19 ns and the latest
-clk_rww sink in 2.75 ns at ss, and every skew and spread is within its limit at ss, tt and ff.
+On the extracted layout of run 033 the latest clk_wr sink is reached in 3.414 ns and the latest
+clk_rww sink in 2.840 ns at ss, and every skew, counted over every sink, and every spread is
+within its limit at ss, tt and ff.
 Before the ECO's clock repair (run 010) the latest clk_wr sinks came at 3.55 ns, behind tap
 wires that run round the middle macro row. Run 006, with the stock tree builder, reached its
 latest clk_wr sink in 6.36 ns: that tree was rooted near the middle of its sinks, so the trunk
@@ -968,11 +979,12 @@ its span from 3.56 to 2.21. The group of the late tap now hangs on a tap at the
 channel east of the macro: 0.398 ns of slew and 2.047 ns at its output, against 0.574 and
 2.310 ns before.
 
-On the extracted layout of run 029 at ss, and of run 030, which repeats it, clk_wr reaches its latest sink in 3.183 ns and clk_rww
-in 2.683 ns, inside the 3.5 ns limit. The skews are 0.388 ns on clk_wr, 0.428 ns on clk_rww and
-0.298 ns on clk_cfg, and 0.425 ns from clk_wr to clk_cfg; the ``drv_data`` registers spread by
-0.236 ns, and the port registers by 0.303, 0.209 and 0.107 ns. Every measure also passes at tt
-and ff.
+On the extracted layout of run 030 at ss, clk_wr reaches its latest sink in 3.183 ns and clk_rww
+in 2.683 ns, inside the 3.5 ns limit. Its SRAM clock pins arrive from 1.687 ns, ahead of the
+flip-flops, so the clk_wr skew over every sink is 1.496 ns and the skew from clk_wr to clk_cfg
+1.370 ns, over the 0.6 ns limit (run 031). The clk_rww and clk_cfg skews are 0.428 and
+0.298 ns, the ``drv_data`` registers spread by 0.236 ns, and the port registers by 0.303, 0.209
+and 0.107 ns.
 
 Power
 -----

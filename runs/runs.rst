@@ -2,7 +2,7 @@ Runs of wpc
 ===========
 
 ``signoff run signoff/wpc.toml --record`` writes ``runs/signoff.csv``, the main figures of the
-last whole sign-off run of each level (run 019 for wpc, run 030 for wpc8), against which later runs are compared.
+last whole sign-off run of each level (run 033 for wpc, run 030 for wpc8), against which later runs are compared.
 
 Slack figures are at ss_100C_1v60 in mode func, with ideal clocks, 5% derates and 10% on the
 SRAMs, on the placed design unless the stage says otherwise. TNS is the sum over clk_wr,
@@ -323,3 +323,43 @@ rests on its typical-only model and is an estimate.
      - 0
      - ``SIGNOFF PASS`` (record and release); own clock report: every measure passes, clk_rww skew 0.428 ns at ss
      - 030-wpc8-signoff
+   * - 031
+     - 7, 8
+     - commit ``bf0d462`` from an empty build folder (runs 019 and 030 again), clock report over every sink
+     - +0.093 (7), +0.392 (8) extracted, func
+     - 0
+     - as runs 019 and 030
+     - 0
+     - 0
+     - own clock report FAIL on both: clk_wr skew 1.470 / 1.496 ns at ss, clk_wr to clk_cfg 1.258 / 1.370 ns
+     - 031-sram-pins-in-skew
+   * - 032
+     - 7, 8
+     - SRAM clock pins balanced, read registers at their pins, from run 031's global placement; seven tracks to sign-off, eight tracks at global routing three ways
+     - +0.196 (7) extracted, func
+     - 0
+     - +0.051 shift (7)
+     - 7: 0; 8: 274 beside the pins, 161 within 250 um, 0 within 500 um
+     - 7: 0
+     - 7: ``clocks`` FAIL, one merged leaf at 159 ps of slew at tt; tree estimate clk_wr skew 0.339 ns over every sink
+     - 032-sram-clock-balanced
+   * - 033
+     - 7
+     - run 032's routing with the ECO's merge held to the leaf span; four ECO rounds, GDS, ``signoff run --record``, project scripts
+     - +0.197 extracted, func
+     - 0
+     - +0.060 func, +0.041 shift
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` after a fourth ECO round (three rounds: ``electrical`` FAIL, one net at 0.834 ns); own clock report over every sink: every measure passes, clk_wr skew 0.593 ns at ss
+     - 033-wpc-signoff
+   * - 034
+     - 8
+     - run 032's global placement with the read registers within 500 um of their pins, to global routing; then the level's flow back to run 030's settings, to the tree stage
+     - -0.91 at global route before repair
+     - not judged
+     - not judged
+     - 0 at the first route; the repairs' incremental route stopped on congestion (GRT-0232)
+     - not run
+     - no layout; with run 030's settings the tree database is bit for bit run 030's
+     - 034-wpc8-read-registers-500um

@@ -7,20 +7,20 @@ wpc,bench_throughput_mbps,577.46
 wpc,bench_tracks,7
 wpc,bench_traffic_end_ns,403052
 wpc,bench_traffic_start_ns,362759
-wpc,cell_area_um2,389699
+wpc,cell_area_um2,395403
 wpc,core_area_um2,6.5303e+06
 wpc,die_area_um2,6.5879e+06
-wpc,excepted_endpoints,17496
+wpc,excepted_endpoints,17366
 wpc,exceptions,28
-wpc,hold_slack_ns,0.054552
+wpc,hold_slack_ns,0.040584
 wpc,max_delays_ns,12
 wpc,period_ns,12.121
-wpc,power_mw,114.066
-wpc,setup_slack_ns,0.092632
+wpc,power_mw,118.694
+wpc,setup_slack_ns,0.196991
 wpc,synth_cells,39773
 wpc,throughput_per_track_mbps,82.4943
-wpc,timed_endpoints,30585
-wpc,wire_length_um,2.98805e+06
+wpc,timed_endpoints,30519
+wpc,wire_length_um,3.18106e+06
 wpc8,aspect_ratio,1.59993
 wpc8,bench_capture_triggers,120
 wpc8,bench_cycles,3208

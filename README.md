@@ -13,54 +13,48 @@ eight-track level.
 
 | Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
 |---|---|---|---|---|---|---|
-| `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 019 (commit `6fda968`), repeated by run 026 |
-| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | signed off, run 030 (commit `1dbcf25`); every clock measure met |
+| `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 033 (commit `eec9f69`) |
+| `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off: on run 030, which it builds, the clk_wr skew over every sink is 1.496 ns (run 031), listed in `signoff/pending` |
 
 ## wpc, seven tracks
 
 ![Routed layout at seven tracks](doc/images/layout.png)
 
-The picture shows the routed layout of run 019 without its filler cells, power grid and
+The picture shows the routed layout of run 033 without its filler cells, power grid and
 signal wires: seven SRAM macros in the west part, logic in the channels and east of the
 macros, the clock trunks, taps and leaves of clk_wr, clk_rww and clk_cfg on met1 to met4, and
 the south-east notch kept free for the read front end. `make image` writes it.
 
-The block is **signed off**. Run 019 rebuilt it from the clock tree stage at commit `6fda968`,
-with the SRAM clock pins buffered in the tree, every clock net marked, dangling cells swept
-and the ECO's setup repair (`runs/019-clock-layers-and-setup-repair.rst`). In this
-repository, on run 019's build, `signoff run signoff/wpc.toml --record` gave `SIGNOFF PASS wpc:
-31 passed; not applicable: frozen, levels, record` and wrote `runs/signoff.csv`, and every
-project script of `make signoff` passed. Release 1.0 (run 016, tag `v1.0`) is the earlier
-layout. Run 026 built commit `a4fc955` again from an empty build folder, on a machine whose
-build folders were gone, and gave SIGNOFF PASS with every figure equal to run 019's and every
-project script passing. The shared flow changes made since for the eight-track level (commits
-`6f3e45a` and `479ca77`) leave wpc's clock tree and global routing databases bit for bit the
-same, so no later stage changes and run 019 stays its sign-off (`runs/026-wpc-clean-rebuild.rst`).
-The taps moved clear of the macros and the fourth ECO round (commit `1dbcf25`) are set for
-wpc8 alone: with that clock tree script, `make cts` for wpc wrote a tree database bit for bit
-equal to run 026's, and wpc's ECO keeps three rounds with unchanged settings
-(`runs/029-wpc8-taps-clear-of-macros.rst`). wpc was not rebuilt past the tree stage at that
-commit.
-The figures below come from run 019 unless the row names another run.
+The block is **signed off**. Run 033 is built by commit `eec9f69` from run 031's global
+placement (the inputs of run 026): its tree clocks the SRAM clock pins with the flip-flops, so
+the domain skews count every clock sink, each SRAM read register stands beside its pin, and
+its ECO holds leaf merges to the leaf span and runs four rounds (`runs/032-sram-clock-balanced.rst`,
+`runs/033-wpc-signoff.rst`). On that build `signoff run signoff/wpc.toml --record` gave
+`SIGNOFF PASS wpc: 31 passed; not applicable: frozen, levels, record` and wrote the wpc rows
+of `runs/signoff.csv`. Every project script of `make signoff` passed but one: the four-state
+simulation of the final netlist fails 2 of its 59 checks (Open items). Run 031 measured the
+earlier layout, run 019, at 1.470 ns of clk_wr skew once the SRAM clock pins count
+(`runs/031-sram-pins-in-skew.rst`); release 1.0 was run 016. The figures below come from run 033 unless the row names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | tracks x 82.5 Mb/s | 577.46 Mb/s at 7 tracks | bench `workload` |
 | Latency, bit to driver pin | at most 9 cycles, equal on all tracks | 8 cycles on every track | bench `latency` |
-| Cells | about 37,000 (ceiling 74,000) | 38,009 logic cells after synthesis (sign-off's `logic_cells`; its `synth_cells` of 39,773 also counts 1,744 buffers and 20 tie cells), 48,443 placed with fillers left out | sign-off `size`, `make outline` |
-| Setup slack, ss, every mode | not negative | +0.093 ns (func and capture), +2.355 ns (shift) | sign-off `slack` |
-| Hold slack, ff, func / shift | not negative | +0.060 / +0.055 ns | sign-off `slack`, `make worst_paths` |
+| Cells | about 37,000 (ceiling 74,000) | 38,009 logic cells after synthesis (sign-off's `logic_cells`; its `synth_cells` of 39,773 also counts 1,744 buffers and 20 tie cells), 49,410 placed with fillers left out | sign-off `size` |
+| Setup slack, ss, every mode | not negative | +0.197 ns (func and capture), +2.372 ns (shift) | sign-off `slack` |
+| Hold slack, ff, func / shift | not negative | +0.060 / +0.041 ns | sign-off `slack` |
 | Slew and load | 0.75 ns, and each pin's load limit | no pin over at ss, tt or ff | sign-off `electrical` |
-| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.205 / 2.735 ns | `make clock_report`, extracted |
-| Skew in each domain, ss | at most 0.6 ns | 0.531 / 0.457 / 0.344 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
-| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.556 ns | `make clock_report`, extracted |
-| `drv_data` register skew, ss | at most 0.4 ns | 0.277 ns | `make clock_report`, extracted |
-| Port register spread, ss | within 0.45 ns | 0.445 / 0.307 / 0.262 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
-| Clocks at tt and ff | the same limits | every measure passes | `make clock_report`, extracted |
+| Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.414 / 2.840 ns | `make clock_report`, extracted |
+| Skew in each domain, ss | at most 0.6 ns, every sink | 0.593 / 0.439 / 0.332 ns on clk_wr / clk_rww / clk_cfg, SRAM clock pins included | `make clock_report`, extracted |
+| Skew clk_wr to clk_cfg, ss | at most 0.6 ns, every sink | 0.551 ns | `make clock_report`, extracted |
+| `drv_data` register skew, ss | at most 0.4 ns | 0.256 ns | `make clock_report`, extracted |
+| Port register spread, ss | within 0.45 ns | 0.394 / 0.213 / 0.257 ns on clk_wr / clk_rww / clk_cfg | `make clock_report`, extracted |
+| Clocks at tt and ff | the same limits | every measure passes (clk_wr skew 0.383 / 0.266 ns) | `make clock_report`, extracted |
 | Outline | 1.6:1 with a 40% x 45% south-east notch | 3246.68 x 2029.12 um, 1.600, notch 40.0% x 45.0% | run 004 |
-| Utilization | 45% of the core less the notch | 45.5% routed | `make outline` |
-| Outline that 45% gives | within 2% of 3260.40 x 2037.75 um (locked goal on the area) | 3264.82 x 2040.51 um; the present outline, 6.588 mm2, lies within the goal | `make outline`, sign-off `goals` |
-| IR drop | under 3% per rail | 0.46% (8.2 mV) | sign-off `ir` |
+| Utilization | 45% of the core less the notch | 45.5% routed (run 019) | `make outline` |
+| Outline that 45% gives | within 2% of 3260.40 x 2037.75 um (locked goal on the area) | 3264.82 x 2040.51 um (run 019); the present outline, 6.588 mm2, lies within the goal | `make outline`, sign-off `goals` |
+| IR drop | under 3% per rail | 0.47% (8.4 mV), with 118.7 mW, 74.0 mW of it in the SRAM macros | sign-off `ir`, `power` |
 | DRC, LVS, antennas | clean | 0, clean, 0 nets | sign-off `drc`, `lvs`, `antenna` |
 | RTL against the final netlist | every register paired and proved | 7 of 7 items | sign-off `rtl` |
 | Bench coverage | 90% lines and branches | 100% lines, 99.2% branches | sign-off `coverage` |
@@ -68,14 +62,14 @@ The figures below come from run 019 unless the row names another run.
 | Planted faults | each caught | 3 of 3 | sign-off `faults` |
 | Scan chains | 16, balanced, each within one domain | 16 chains of 277 (clk_wr), 315 (clk_rww) and 256 (clk_cfg) flip-flops shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make scan_shift`, `make scan_shift_final` |
 | Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make capture_pulse`, `make capture_pulse_sdf` |
-| Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL and on the final netlist | `make four_state`, `make four_state_netlist` |
+| Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL; **57 of 59 on the final netlist**, track 1's two accumulator reads return X | `make four_state`, `make four_state_netlist` |
 | Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass, abstract trial passes | `make handoff`, `make abstract_trial` |
 
-The worst paths of each mode, with their main stages, are in `runs/019-worst-paths.txt`
-(`make worst_paths`). The worst setup path runs from the RW port of track 4's SRAM through 16
-repeaters to `g_track[4].u_adapt/read_word[26]`, and the ECO's setup repair holds it at
-+0.093 ns. Its margin and the clk_wr port register spread (5 ps inside the limit) are the
-tightest figures of the layout.
+The worst paths of each mode, with their main stages, and the worst path from the SRAM read
+data pins are in `runs/033-worst-paths.txt` (`make worst_paths`). The worst setup path of func and capture is an SRAM read: from `dout1[7]` of track 3 through
+12 buffers, on the routed detour of its pin's net, to `g_track[3].u_shaper/entry[7]` (+0.197 ns),
+with that SRAM's clock pin balanced with the flip-flops. It and the clk_wr skew over every sink
+(7 ps inside the limit) are the tightest figures of the layout.
 
 ## wpc8, eight tracks
 
@@ -87,17 +81,21 @@ one above: the macros in the west part, logic in the channels and east of the ma
 clock trunks of clk_wr and clk_rww along the read-write channel and the clk_cfg trunk, and the
 notch. `make LEVEL=wpc8 image` writes it.
 
-The block is **signed off**. Run 030 built commit `1dbcf25` with `make LEVEL=wpc8
-NUM_THREADS=6 gds` from an empty build folder, on a new machine, in 1 h 17 min. That flow moves
-the clock trunks' flip-flop taps clear of the SRAM macros (run 029) and runs a fourth ECO
-round; the layout is run 029's, whose first three ECO rounds it repeats bit for bit, with the
-fourth round added (`runs/030-wpc8-signoff.rst`). In this repository, on run 030's build,
-`signoff run signoff/wpc8.toml --record` gave `SIGNOFF PASS wpc8: 31 passed; not applicable: frozen, levels, record` and wrote the wpc8 rows of
-`runs/signoff.csv`, `signoff run signoff/wpc8.toml --release` then gave `SIGNOFF PASS wpc8: 32
-passed; not applicable: frozen, levels`, and every project script of `make LEVEL=wpc8 signoff`
-passed. The figures below come from run 030. Release 1.2 (tag `v1.2`, `doc/release-1.2.rst`)
-hands this layout over beside `wpc`. Release 1.1 (tag `v1.1`) handed over run 028's layout, which missed
-the clk_rww skew.
+The block is **not signed off**. Run 030 built commit `1dbcf25` with `make LEVEL=wpc8
+NUM_THREADS=6 gds` from an empty build folder, and on its build `signoff run
+signoff/wpc8.toml --record` gave `SIGNOFF PASS wpc8: 31 passed; not applicable: frozen, levels,
+record`, `--release` gave `SIGNOFF PASS wpc8: 32 passed`, and every project script of its day
+passed (`runs/030-wpc8-signoff.rst`). The clock report now counts the SRAM clock pins in the
+domain skew, as the requirements do, and on run 030's layout the clk_wr skew is 1.496 ns at ss
+and the skew from clk_wr to clk_cfg 1.370 ns, against 0.6 ns, because its SRAM clock pins
+arrive ahead of the flip-flops (`runs/031-sram-pins-in-skew.rst`). Balanced with the flip-flops, the SRAMs need their read registers at the pins, and every
+placement of them tried at eight tracks failed global routing: beside the pins 274 overflows,
+within 250 um 161 (run 032), and within 500 um the repairs' incremental route stopped on
+congestion (run 034, `runs/034-wpc8-read-registers-500um.rst`). The level therefore keeps run
+030's flow (`flow/wpc8.mk`), so `make LEVEL=wpc8` builds run 030's layout, and the miss is listed
+in `signoff/pending`. The figures below
+come from run 030, with the clock rows from run 031 on the same layout. Release 1.2 (tag
+`v1.2`, `doc/release-1.2.rst`) handed this layout over beside `wpc`, and release 1.1 run 028's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -108,11 +106,11 @@ the clk_rww skew.
 | Hold slack, ff, func / shift | not negative | +0.079 / +0.051 ns | sign-off `slack`, `make LEVEL=wpc8 worst_paths` |
 | Slew and load | 0.75 ns, and each pin's load limit | no pin over at ss, tt or ff (worst 0.675 ns at ss) | sign-off `electrical` |
 | Insertion delay, clk_wr / clk_rww, ss | at most 3.5 ns | 3.183 / 2.683 ns | `make LEVEL=wpc8 clock_report`, extracted |
-| Skew in each domain, ss | at most 0.6 ns | 0.388 / 0.428 / 0.298 ns on clk_wr / clk_rww / clk_cfg | `make LEVEL=wpc8 clock_report`, extracted |
-| Skew clk_wr to clk_cfg, ss | at most 0.6 ns | 0.425 ns | `make LEVEL=wpc8 clock_report`, extracted |
+| Skew in each domain, ss | at most 0.6 ns, every sink | **1.496 ns on clk_wr, missed** (0.388 ns over flip-flops alone), 0.428 / 0.298 ns on clk_rww / clk_cfg | `make LEVEL=wpc8 clock_report`, extracted, run 031 |
+| Skew clk_wr to clk_cfg, ss | at most 0.6 ns, every sink | **1.370 ns, missed** | `make LEVEL=wpc8 clock_report`, extracted, run 031 |
 | `drv_data` register skew, ss | at most 0.4 ns | 0.236 ns | `make LEVEL=wpc8 clock_report`, extracted |
 | Port register spread, ss | within 0.45 ns | 0.303 / 0.209 / 0.107 ns on clk_wr / clk_rww / clk_cfg; sign-off's port skew 0.159 ns | `make LEVEL=wpc8 clock_report`, sign-off `clocks` |
-| Clocks at tt and ff | the same limits | every measure passes (clk_rww skew 0.252 / 0.154 ns) | `make LEVEL=wpc8 clock_report`, extracted |
+| Clocks at tt and ff | the same limits | clk_wr skew 0.883 / 0.592 ns and clk_wr to clk_cfg 0.811 / 0.538 ns, so tt misses both; every other measure passes | `make LEVEL=wpc8 clock_report`, extracted, run 031 |
 | Outline that 45% gives | 7,380,000 to 7,840,000 um2 (locked goal) | 3468.40 x 2167.84 um, 7.52 mm2, 45.7% routed; 45% gives 3498.31 x 2186.44 um, 7.65 mm2, also inside the goal | `make LEVEL=wpc8 outline`, sign-off `goals` |
 | IR drop | under 3% per rail | 0.49% (8.76 mV) | sign-off `ir` |
 | Power | reported | 134.0 mW on the bench's workload, 84.6 mW of it in the SRAM macros | sign-off `power` |
@@ -139,13 +137,34 @@ repairs' incremental routes laying some tree nets two to five times as long as t
 route (`runs/027-wpc8-trunk-split-and-guides.rst`). Run 028 was signed off and released (1.1),
 but its clk_rww skew was 0.699 ns at ss: one tap stood on the trunk line below a macro, and the
 router took its wire round the macro. Run 029 moved such taps into the channels beside the
-macros (0.428 ns), and run 030 signed that flow off.
+macros (0.428 ns), and run 030 passed sign-off with that flow, the clk_wr skew then counted
+over flip-flops alone.
 
 ## Open items
 
-- `wpc8`, run 028 (release 1.1, superseded by run 030): its clk_rww skew was 0.699 ns at ss,
-  over the specification's 0.6 ns. Run 030 meets it (0.428 ns) and is the signed-off layout;
-  the views of release 1.1 carry the miss.
+- `wpc`, run 033: the four-state simulation of the final netlist (`make four_state_netlist`)
+  fails 2 of 59 checks. The host's reads of track 1's accumulators 40 and c0 return
+  `0xxxxxxxxx` where the RTL gives `0x00011804` and `0x0000b004`; every other track, every
+  control output and every other check pass. Run 019's netlist passed 59 of 59. The cause was
+  not found at this commit; the new netlist differs in the SRAM clock pins' delay cells and the
+  read registers' placement, and the simulation uses zero-delay cells against the SRAM model's
+  own output delays, so a simulation race at track 1's SRAM is the first suspect, not a proven
+  one.
+- `wpc8` is not signed off: the clk_wr skew over every sink of run 030's layout, the one that
+  release 1.2 handed over, is 1.496 ns at ss and 0.883 ns at tt, and the skew from clk_wr to
+  clk_cfg 1.370 and 0.811 ns, against 0.6 ns (run 031, `signoff/pending`). Three placements of
+  the read registers near the SRAM pins failed global routing (runs 032 and 034); the congestion
+  map of the last was not read, and moving only the `dout0` registers, or giving global routing
+  more room at the macro faces, was not tried. Release 1.1 (run 028) also missed the clk_rww
+  skew (0.699 ns).
+- The routed `dout` nets leave their met4 pins in detours that global routing's repair buffers,
+  so the read paths keep little margin even with their registers beside the pins: at seven
+  tracks 12 buffers stand on the 60 um from `dout1[7]` of track 3 to its multiplexer (run 033).
+  The pin access at the macro faces was not studied.
+- The ECO leaves a late leaf without delay cells where it is when no leaf in time within 100 um
+  has room for its sinks within the leaf's count and span: 12 such leaves in run 033's last
+  round, the latest at 3.413 ns at ss, 0.087 ns inside the insertion limit, and they set the
+  clk_wr skew of 0.593 ns.
 - The `wpc_host` line 193 mutant survives, with its own equivalence proof.
 - At eight tracks sign-off's draw of mutants leaves a second survivor (28 of 30 caught):
   `wpc_cfg_to_rww` line 38 with `cfg_rst_n` stuck at 0 in the logic of `dirty`, which
