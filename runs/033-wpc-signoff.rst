@@ -33,10 +33,10 @@ still over the target it buffered 2 of the 4 loads of that net. Setup stayed +0.
 shift hold +0.051 ns. The final database and GDS followed with ``make``.
 
 A second build of commit ``eec9f69`` with ``make NUM_THREADS=6``, from the same global
-placement, redid the stitch, the tree and global routing for the new settings' names and wrote
-the same stitched, tree and global routing databases (tree md5 ``f9a16fce...``, global routing
-``ecc85d44...``). Its four ECO rounds had not ended when this record was written, so its final
-database was not compared.
+placement, redid the stitch, the tree and global routing for the new settings' names, ran the four ECO
+rounds from detailed routing, and wrote the same databases bit for bit (tree md5
+``f9a16fce...``, global routing ``ecc85d44...``, ECO ``7ba9ff53...``, final ``83a852b3...``), so
+commit ``eec9f69`` builds run 033's layout.
 
 ``signoff run signoff/wpc.toml --record`` on the result:
 
