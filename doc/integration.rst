@@ -14,7 +14,7 @@ none failed. No pin is over its slew,
 capacitance or fanout limit at any corner. The project's own scripts passed, the clock report,
 the checks of the views and the abstract trial among them, but for the four-state simulation
 of the final netlist, whose reads of track 1's accumulators return unknown data (2 of 59
-checks, listed in the README). The clock arrivals and the sign-off
+checks) through a zero-delay race at that SRAM's inputs, listed in the README. The clock arrivals and the sign-off
 figures below come from run 033. The other figures (the view comparisons, the reference
 arrivals and port slacks of the hand-off SDC, the clk_cfg window, the capture pulses, power
 and the abstract trial) come from run 019, the earlier layout, and were not read again on run

@@ -116,8 +116,10 @@ and the gain and clamp transfer's unit test on the RTL and on its mutant. All pa
    four-state: 57 passed, 2 failed
 
 The four-state simulation of the final netlist reads unknown data from track 1's accumulators,
-and every other track reads its expected words; run 019's netlist passed 59 of 59. The cause
-was not found in this run. The netlist differs from run 019's in the delay cells ahead of the
-SRAM clock pins and in the place of the read registers, and the simulation runs the cells
-without delay against the SRAM model's own output delays, so a race at track 1's SRAM is the
-first suspect; it is not proven. The failure stands as a listed miss.
+and every other track reads its expected words; run 019's netlist passed 59 of 59. The
+simulation runs the cells without delay, and track 1's ``clk0`` pin hangs behind a tap with two
+leaf and several tap delay cells, so its clock edge comes in a later delta step than the
+flip-flops that drive the SRAM's inputs, and the model samples their new values. A copy of the
+script whose SRAM model samples its inputs 1 ps after the clock edge, run by hand on the same
+netlist and not kept, passed 59 of 59. Sign-off's hold at the SRAM inputs is met at every
+corner. The test stays as it is, and its failure is listed as a miss.

@@ -145,11 +145,12 @@ over flip-flops alone.
 - `wpc`, run 033: the four-state simulation of the final netlist (`make four_state_netlist`)
   fails 2 of 59 checks. The host's reads of track 1's accumulators 40 and c0 return
   `0xxxxxxxxx` where the RTL gives `0x00011804` and `0x0000b004`; every other track, every
-  control output and every other check pass. Run 019's netlist passed 59 of 59. The cause was
-  not found at this commit; the new netlist differs in the SRAM clock pins' delay cells and the
-  read registers' placement, and the simulation uses zero-delay cells against the SRAM model's
-  own output delays, so a simulation race at track 1's SRAM is the first suspect, not a proven
-  one.
+  control output and every other check pass. Run 019's netlist passed 59 of 59. The cells run
+  without delay, so track 1's SRAM, whose clock pin now sits behind a chain of delay cells, sees
+  its clock edge in a later delta step than the flip-flops that drive its inputs and samples
+  their new values. With the SRAM model sampling its inputs 1 ps after the edge, the same
+  netlist passed 59 of 59 (a run by hand outside make, not kept). Sign-off's hold at those
+  inputs is met at every corner. The test stays as it is and fails.
 - `wpc8` is not signed off: the clk_wr skew over every sink of run 030's layout, the one that
   release 1.2 handed over, is 1.496 ns at ss and 0.883 ns at tt, and the skew from clk_wr to
   clk_cfg 1.370 and 0.811 ns, against 0.6 ns (run 031, `signoff/pending`). Three placements of
