@@ -35,7 +35,8 @@ The level keeps run 030's flow, with the SRAM clock pins one stage ahead
 (``CTS_BALANCE_SRAM_PINS`` 0) and no read register moved (``STITCH_READ_REGISTER_PINS`` none), so
 ``make LEVEL=wpc8`` builds run 030's layout, whose clk_wr skew over every sink is 1.496 ns at
 ss (run 031). With those settings, run from run 031's global placement, the stitched, detailed placement
-and tree databases are bit for bit run 030's (tree md5 ``b731ad3a...``). The later stages' scripts
-are unchanged but for the ECO's merge span, and run 030's ECO merged no leaf, so the layout is
-run 030's; the stages after the tree were not run again. The miss is listed in
-``signoff/pending``.
+and tree databases are bit for bit run 030's (tree md5 ``b731ad3a...``). ``make LEVEL=wpc8
+NUM_THREADS=6 signoff`` at commit ``eec9f69``'s flow, started on run 031's build, ran global
+routing and the ECO again for the changed settings and wrote run 030's first and second ECO
+databases bit for bit (``02037fe9...`` and ``ac691106...``); the ECO merged no leaf, as in run
+030. The miss is listed in ``signoff/pending``.
