@@ -37,6 +37,10 @@ The level keeps run 030's flow, with the SRAM clock pins one stage ahead
 ss (run 031). With those settings, run from run 031's global placement, the stitched, detailed placement
 and tree databases are bit for bit run 030's (tree md5 ``b731ad3a...``). ``make LEVEL=wpc8
 NUM_THREADS=6 signoff`` at commit ``eec9f69``'s flow, started on run 031's build, ran global
-routing and the ECO again for the changed settings and wrote run 030's first and second ECO
-databases bit for bit (``02037fe9...`` and ``ac691106...``); the ECO merged no leaf, as in run
-030. The miss is listed in ``signoff/pending``.
+routing and the ECO again for the changed settings and wrote run 030's first, second and third ECO databases bit for bit (``02037fe9...``, ``ac691106...`` and ``c575f0cf...``); the
+ECO merged no leaf, as in run 030. ``signoff run signoff/wpc8.toml`` on that build (without
+``--record``) gave ``SIGNOFF PASS wpc8: 32 passed; not applicable: frozen, levels``. Its project
+scripts were started beside it and had reached the hand-off views, with scan shift on both
+netlists, clock layers and the capture pulses passed, when this record was written; the rest
+of them were not judged on this build. The clock report's miss is run 031's, on the same
+layout, and is listed in ``signoff/pending``.

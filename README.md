@@ -92,8 +92,9 @@ arrive ahead of the flip-flops (`runs/031-sram-pins-in-skew.rst`). Balanced with
 placement of them tried at eight tracks failed global routing: beside the pins 274 overflows,
 within 250 um 161 (run 032), and within 500 um the repairs' incremental route stopped on
 congestion (run 034, `runs/034-wpc8-read-registers-500um.rst`). The level therefore keeps run
-030's flow (`flow/wpc8.mk`), so `make LEVEL=wpc8` builds run 030's layout, and the miss is listed
-in `signoff/pending`. The figures below
+030's flow (`flow/wpc8.mk`), so `make LEVEL=wpc8` builds run 030's layout (its tree and first
+three ECO databases bit for bit at commit `eec9f69`, where `signoff run signoff/wpc8.toml` again
+gave `SIGNOFF PASS wpc8: 32 passed`), and the miss is listed in `signoff/pending`. The figures below
 come from run 030, with the clock rows from run 031 on the same layout. Release 1.2 (tag
 `v1.2`, `doc/release-1.2.rst`) handed this layout over beside `wpc`, and release 1.1 run 028's.
 
