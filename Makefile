@@ -192,6 +192,9 @@ $(REPORTS)/capture_pulse_%.txt: $(CAPTURE_NETLIST) $(BUILD)/capture_sdf/%.sdf sc
 
 capture_pulse_sdf: $(foreach corner,$(CAPTURE_CORNERS),$(REPORTS)/capture_pulse_$(corner).txt)
 
+# The four-state simulation reads the same SDF
+.PRECIOUS: $(BUILD)/capture_sdf/%.sdf
+
 # Repair and detailed placement
 $(STAMPS)/detail_place.sum: $(BUILD)/scan_stitch.odb $(SDC_FILES) flow/detail_place.tcl \
 		flow/constraints.tcl flow/legalize.tcl flow/libraries.tcl FORCE
@@ -533,10 +536,27 @@ four_state:
 	scripts/four_state_sim.sh
 
 # Four-state reset simulation of a netlist, by default the final one
+# The final netlist runs with the layout's cell and wire delays, from the SDF that the capture
+# pulse check writes, at the slow corner with the latest delay of each SDF triple and at the
+# fast corner with the earliest. FOUR_STATE_NETLIST names another netlist, which runs without
+# delays.
 FOUR_STATE_NETLIST ?= $(BUILD)/final.v
+FOUR_STATE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+four_state_delays = $(if $(filter ff_%,$(1)),min,max)
 
+$(REPORTS)/four_state_%.txt: $(BUILD)/final.v $(BUILD)/capture_sdf/%.sdf scripts/four_state_sim.sh \
+		scripts/four_state_delays.py tests/four_state/wpc_four_state_tb.sv
+	$(call run,four_state_$*,scripts/four_state_sim.sh --netlist $(BUILD)/final.v \
+		--sdf $(BUILD)/capture_sdf/$*.sdf --delays $(call four_state_delays,$*) --name final_$* \
+		--time-limit 7200)
+	grep '^four-state: [0-9]* passed, 0 failed$$' $(LOGS)/four_state_$*.log > $@
+
+ifeq ($(FOUR_STATE_NETLIST),$(BUILD)/final.v)
+four_state_netlist: $(foreach corner,$(FOUR_STATE_CORNERS),$(REPORTS)/four_state_$(corner).txt)
+else
 four_state_netlist: $(FOUR_STATE_NETLIST)
 	scripts/four_state_sim.sh --netlist $(FOUR_STATE_NETLIST) --name $(basename $(notdir $(FOUR_STATE_NETLIST)))
+endif
 
 # Measurement FIFO stress test of random resets
 fifo_stress:

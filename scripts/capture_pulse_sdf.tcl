@@ -156,3 +156,15 @@ foreach terminal $clock_pins {
 }
 close $channel
 puts "capture_pulse_sdf: wrote $arrivals, rising and falling clock arrival in ns at [llength $clock_pins] pins"
+
+# Write each domain's mean clock arrival at its registers in functional mode
+# The four-state simulation with these delays presents each domain's inputs this long after
+# the clock edge at the port, and then their input delay, as the functional constraints time
+# the inputs from this arrival.
+set means [file rootname $sdf].means
+set channel [open $means w]
+foreach clock {clk_wr clk_rww clk_cfg} {
+  puts $channel [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $channel
+puts "capture_pulse_sdf: wrote $means, mean clock arrival in ns of each domain"

@@ -14,7 +14,12 @@ module wpc_four_state_tb;
   localparam real WR_PERIOD = 12.121;
   localparam real RWW_PERIOD = 12.004;
   localparam real RWW_OFFSET = 2.3;
-  localparam real INPUT_DELAY = 1.0;
+
+  // Inputs change this long after the clock edge at the port. With the layout's delays the
+  // script sets each to its domain's mean clock arrival plus 1 ns, as the functional
+  // constraints time the inputs from that arrival.
+  parameter real RWW_INPUT_DELAY = 1.0;
+  parameter real CFG_INPUT_DELAY = 1.0;
 
   // The logic of a domain holds its reset state from the fourth rising edge after its reset
   // port falls, at the latest.
@@ -159,6 +164,14 @@ module wpc_four_state_tb;
     .scan_out      (scan_out)
   );
 
+  // The layout's cell delays, one $sdf_annotate call for each cell
+  // The wire delays are delayed assignments in the netlist itself.
+`ifdef FOUR_STATE_SDF
+  initial begin
+`include `FOUR_STATE_SDF
+  end
+`endif
+
   // Clocks
   // clk_cfg toggles on every rising edge of clk_wr, so each of its rising edges is one of
   // clk_wr's.
@@ -199,7 +212,7 @@ module wpc_four_state_tb;
   endfunction
 
   always @(posedge clk_rww) begin
-    #(INPUT_DELAY);
+    #(RWW_INPUT_DELAY);
     if (stream_on && stream_index < STREAM_SAMPLES) begin
       rb_valid = 1'b1;
       rb_bit = {TRACKS{stream_level(stream_index)}};
@@ -400,7 +413,7 @@ module wpc_four_state_tb;
     logic [1:0] response;
 
     @(posedge clk_cfg);
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_awaddr = address;
     s_axi_awvalid = 1'b1;
     s_axi_wdata = data;
@@ -411,7 +424,7 @@ module wpc_four_state_tb;
       @(posedge clk_cfg);
       accepted = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
     end
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_awvalid = 1'b0;
     s_axi_awaddr = 'x;
     s_axi_wvalid = 1'b0;
@@ -425,7 +438,7 @@ module wpc_four_state_tb;
       answered = s_axi_bvalid === 1'b1;
       response = s_axi_bresp;
     end
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_bready = 1'b0;
     $display("four-state: %0t: write %s 0x%h = 0x%h, accepted %0d, response %b",
              $realtime, label, address, data, accepted, response);
@@ -441,7 +454,7 @@ module wpc_four_state_tb;
     logic [1:0] response;
 
     @(posedge clk_cfg);
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     accepted = 1'b0;
@@ -449,7 +462,7 @@ module wpc_four_state_tb;
       @(posedge clk_cfg);
       accepted = s_axi_arready === 1'b1;
     end
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 'x;
     s_axi_rready = 1'b1;
@@ -462,7 +475,7 @@ module wpc_four_state_tb;
       response = s_axi_rresp;
       data = s_axi_rdata;
     end
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_rready = 1'b0;
     ok = accepted && answered && response === OKAY;
   endtask
@@ -477,7 +490,7 @@ module wpc_four_state_tb;
     logic [31:0] data;
 
     @(posedge clk_cfg);
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     accepted = 1'b0;
@@ -485,7 +498,7 @@ module wpc_four_state_tb;
       @(posedge clk_cfg);
       accepted = s_axi_arready === 1'b1;
     end
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 'x;
     s_axi_rready = 1'b1;
@@ -498,7 +511,7 @@ module wpc_four_state_tb;
       response = s_axi_rresp;
       data = s_axi_rdata;
     end
-    #(INPUT_DELAY);
+    #(CFG_INPUT_DELAY);
     s_axi_rready = 1'b0;
     $display("four-state: %0t: read %s 0x%h = 0x%h, accepted %0d, response %b",
              $realtime, label, address, data, accepted, response);
