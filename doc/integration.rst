@@ -6,15 +6,14 @@ engine for seven tracks, with its own outline, pins, power grid and timing views
 in the chip, and what its abstract leaves to you. The ports and registers are described in
 Interface of wpc.
 
-The signed-off layout is run 033. It has run 019's floorplan, pins, grid and constraints, and
+The layout is run 033. It has run 019's floorplan, pins, grid and constraints, and
 clocks the SRAM clock pins with the flip-flops, with each SRAM read register placed at its
-pin. It is built by commit ``eec9f69`` (the run record tells how), and ``signoff run
-signoff/wpc.toml --record`` on that build gave ``SIGNOFF PASS``, with 31 checks passed and
-none failed. No pin is over its slew,
-capacitance or fanout limit at any corner. The project's own scripts passed, the clock report,
-the checks of the views and the abstract trial among them, but for the four-state simulation
-of the final netlist, whose reads of track 1's accumulators return unknown data (2 of 59
-checks) through a zero-delay race at that SRAM's inputs, listed in the README. The clock arrivals and the sign-off
+pin. It is built by commit ``eec9f69`` (the run record tells how). On it ``make signoff`` at
+commit ``2420ae1`` (run 035) gave ``SIGNOFF PASS`` with 31 checks passed and
+none failed, and every project script passed, the
+clock report, the checks of the views, the abstract trial and the four-state simulation of the
+final netlist with the layout's delays among them. No pin is over its slew,
+capacitance or fanout limit at any corner. The clock arrivals and the sign-off
 figures below come from run 033. The other figures (the view comparisons, the reference
 arrivals and port slacks of the hand-off SDC, the clk_cfg window, the capture pulses, power
 and the abstract trial) come from run 019, the earlier layout, and were not read again on run

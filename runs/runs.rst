@@ -2,7 +2,7 @@ Runs of wpc
 ===========
 
 ``signoff run signoff/wpc.toml --record`` writes ``runs/signoff.csv``, the main figures of the
-last whole sign-off run of each level (run 033 for wpc, run 030 for wpc8), against which later runs are compared.
+last whole sign-off run of each level (run 035 for wpc, whose figures equal run 033's, and run 030 for wpc8), against which later runs are compared.
 
 Slack figures are at ss_100C_1v60 in mode func, with ideal clocks, 5% derates and 10% on the
 SRAMs, on the placed design unless the stage says otherwise. TNS is the sum over clk_wr,
@@ -363,3 +363,13 @@ rests on its typical-only model and is an estimate.
      - not run
      - no layout; with run 030's settings the tree database is bit for bit run 030's
      - 034-wpc8-read-registers-500um
+   * - 035
+     - 7, 8
+     - run 033's and run 030's layouts unchanged; four-state simulation of the final netlists with the layout's delays at ss and ff, ``make signoff`` at both levels
+     - +0.197 (7) extracted, func
+     - 0
+     - +0.060 func, +0.041 shift (7)
+     - 0
+     - 0
+     - wpc: ``SIGNOFF PASS`` and every project script passes, four-state 59 of 59 at ss and ff; wpc8: ``SIGNOFF PASS``, every project script but the clock report (clk_wr skew 1.496 ns), four-state 63 of 63 at ss and ff
+     - 035-four-state-layout-delays

@@ -11,9 +11,14 @@ The same RTL is built at two levels, with the same top module, ports, clocks, mo
 corners. The define `WPC_TRACKS` sets the track count, and `make LEVEL=wpc8` selects the
 eight-track level.
 
+The design is signed off when one `make signoff` run gives `SIGNOFF PASS` at every level and
+every project script of that target passes. Until then each miss stands in `signoff/pending`
+with its figure, a project script's under a key without a colon. `wpc` passes all of it on run
+033's layout (run 035, on a build that a rebuild from an empty folder had matched bit for bit). `wpc8` misses its clk_wr skew, so the design is **not signed off**.
+
 | Level | Tracks | Throughput | SRAM macros | Configuration | Build folder | State |
 |---|---|---|---|---|---|---|
-| `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | signed off, run 033 (commit `eec9f69`) |
+| `wpc` | 7 | 577.5 Mb/s | 7 | `signoff/wpc.toml`, `design.json` | `build/wpc` | passes: run 033's layout (commit `eec9f69`), sign-off and every project script in run 035 (commit `2420ae1`) |
 | `wpc8` | 8 | 660 Mb/s, for a 32-track head served by four blocks | 8 | `signoff/wpc8.toml`, `design8.json`, `flow/wpc8.mk` | `build/wpc8` | not signed off: on run 030, which it builds, the clk_wr skew over every sink is 1.496 ns (run 031), listed in `signoff/pending` |
 
 ## wpc, seven tracks
@@ -25,14 +30,14 @@ signal wires: seven SRAM macros in the west part, logic in the channels and east
 macros, the clock trunks, taps and leaves of clk_wr, clk_rww and clk_cfg on met1 to met4, and
 the south-east notch kept free for the read front end. `make image` writes it.
 
-The block is **signed off**. Run 033 is built by commit `eec9f69` from run 031's global
+The level passes sign-off. Run 033 is built by commit `eec9f69` from run 031's global
 placement (the inputs of run 026): its tree clocks the SRAM clock pins with the flip-flops, so
 the domain skews count every clock sink, each SRAM read register stands beside its pin, and
 its ECO holds leaf merges to the leaf span and runs four rounds (`runs/032-sram-clock-balanced.rst`,
-`runs/033-wpc-signoff.rst`). On that build `signoff run signoff/wpc.toml --record` gave
-`SIGNOFF PASS wpc: 31 passed; not applicable: frozen, levels, record` and wrote the wpc rows
-of `runs/signoff.csv`. Every project script of `make signoff` passed but one: the four-state
-simulation of the final netlist fails 2 of its 59 checks (Open items). Run 031 measured the
+`runs/033-wpc-signoff.rst`). On that layout `make signoff` at commit `2420ae1` (run 035,
+`runs/035-four-state-layout-delays.rst`) gave `SIGNOFF PASS wpc: 31 passed; not applicable: frozen, levels, record` (with `--record`,
+whose wpc rows of `runs/signoff.csv` came out equal to run 033's), and every project script of the target passed, the four-state
+simulation of the final netlist with the layout's delays at ss and ff among them. Run 031 measured the
 earlier layout, run 019, at 1.470 ns of clk_wr skew once the SRAM clock pins count
 (`runs/031-sram-pins-in-skew.rst`); release 1.0 was run 016. The figures below come from run 033 unless the row names
 another run.
@@ -62,7 +67,7 @@ another run.
 | Planted faults | each caught | 3 of 3 | sign-off `faults` |
 | Scan chains | 16, balanced, each within one domain | 16 chains of 277 (clk_wr), 315 (clk_rww) and 256 (clk_cfg) flip-flops shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make scan_shift`, `make scan_shift_final` |
 | Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make capture_pulse`, `make capture_pulse_sdf` |
-| Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL; **57 of 59 on the final netlist**, track 1's two accumulator reads return X | `make four_state`, `make four_state_netlist` |
+| Four-state simulation | no control output unknown after reset | 59 of 59 checks on the RTL, and on the final netlist with the layout's delays at ss and at ff (run 035) | `make four_state`, `make four_state_netlist` |
 | Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass, abstract trial passes | `make handoff`, `make abstract_trial` |
 
 The worst paths of each mode, with their main stages, and the worst path from the SRAM read
@@ -94,7 +99,9 @@ within 250 um 161 (run 032), and within 500 um the repairs' incremental route st
 congestion (run 034, `runs/034-wpc8-read-registers-500um.rst`). The level therefore keeps run
 030's flow (`flow/wpc8.mk`), so `make LEVEL=wpc8` builds run 030's layout (its tree and first
 three ECO databases bit for bit at commit `eec9f69`, where `signoff run signoff/wpc8.toml` again
-gave `SIGNOFF PASS wpc8: 32 passed`), and the miss is listed in `signoff/pending`. The figures below
+gave `SIGNOFF PASS wpc8: 32 passed`), and the miss is listed in `signoff/pending`. In run 035
+(commit `2420ae1`) `make LEVEL=wpc8 signoff` on this layout gave `SIGNOFF PASS wpc8: 32
+passed; not applicable: frozen, levels`, and every project script passed but the clock report. The figures below
 come from run 030, with the clock rows from run 031 on the same layout. Release 1.2 (tag
 `v1.2`, `doc/release-1.2.rst`) handed this layout over beside `wpc`, and release 1.1 run 028's.
 
@@ -122,7 +129,7 @@ come from run 030, with the clock rows from run 031 on the same layout. Release 
 | Planted faults | each caught | 3 of 3 | sign-off `faults` |
 | Scan chains | 16, balanced, each within one domain | 16 chains of 314 or 315 (clk_wr), 359 or 360 (clk_rww) and 280 (clk_cfg) flip-flops shifted on the stitched and on the final netlist, the final chains traced and held to the stitched order | `make LEVEL=wpc8 scan_shift`, `scan_shift_final` |
 | Capture pulses | two per capture on clk_wr and clk_rww, none on cfg | PASS over 200 trigger phases, zero-delay and with clock delays at ss and ff | `make LEVEL=wpc8 capture_pulse`, `capture_pulse_sdf` |
-| Four-state simulation | no control output unknown after reset | 63 of 63 checks on the RTL and on the final netlist | `make LEVEL=wpc8 four_state_netlist` |
+| Four-state simulation | no control output unknown after reset | 63 of 63 checks on the RTL, and on the final netlist with the layout's delays at ss and at ff (run 035) | `make LEVEL=wpc8 four_state_netlist` |
 | Hand-off views | read on their own and agree with the block | LEF, SDC and Liberty checks pass (944 arcs within 1 ps), abstract trial passes | `make LEVEL=wpc8 handoff`, `abstract_trial` |
 
 The worst paths of each mode are in `runs/030-wpc8-worst-paths.txt` (`make LEVEL=wpc8
@@ -143,15 +150,11 @@ over flip-flops alone.
 
 ## Open items
 
-- `wpc`, run 033: the four-state simulation of the final netlist (`make four_state_netlist`)
-  fails 2 of 59 checks. The host's reads of track 1's accumulators 40 and c0 return
-  `0xxxxxxxxx` where the RTL gives `0x00011804` and `0x0000b004`; every other track, every
-  control output and every other check pass. Run 019's netlist passed 59 of 59. The cells run
-  without delay, so track 1's SRAM, whose clock pin now sits behind a chain of delay cells, sees
-  its clock edge in a later delta step than the flip-flops that drive its inputs and samples
-  their new values. With the SRAM model sampling its inputs 1 ps after the edge, the same
-  netlist passed 59 of 59 (a run by hand outside make, not kept). Sign-off's hold at those
-  inputs is met at every corner. The test stays as it is and fails.
+- The four-state simulation of the final netlists sets the kit SRAM model's read delay and
+  output hold, which the model calls arbitrary, from the macros' timing view. With the model's
+  own values (3 ns read delay, unknown data 1 ns after the rising edge) it fails at ss on
+  track 4 at seven tracks and on tracks 1 and 2 at eight (run 035). Icarus takes no timing
+  checks, so the simulation shows a setup or hold miss only where it changes a checked value.
 - `wpc8` is not signed off: the clk_wr skew over every sink of run 030's layout, the one that
   release 1.2 handed over, is 1.496 ns at ss and 0.883 ns at tt, and the skew from clk_wr to
   clk_cfg 1.370 and 0.811 ns, against 0.6 ns (run 031, `signoff/pending`). Three placements of
@@ -194,7 +197,7 @@ over flip-flops alone.
 The project needs these installed tools: `signoff` (the project's sign-off command),
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, Python 3, and
 the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform in
-`$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+`$FLOW_HOME`.
 
 ## Use
 
@@ -220,7 +223,7 @@ the sky130A kit in `$PDK_ROOT` with the OpenROAD flow scripts' sky130hd platform
 | `make check` | floorplan and scan targets on the placed design |
 | `make scan_shift` | stitches the chains and shifts a pattern through every one |
 | `make four_state` | four-state reset simulation of the RTL in Icarus |
-| `make four_state_netlist` | the same on the final netlist (`FOUR_STATE_NETLIST` names another) |
+| `make four_state_netlist` | the same on the final netlist with the layout's delays from SDF at ss and ff (`FOUR_STATE_NETLIST` names another netlist, which runs without delays) |
 | `tests/mutants/host_write_state.sh` | SymbiYosys proof that the surviving `wpc_host` mutant changes no output |
 | `tests/mutants/cfg_to_rww_idle.sh` | unit test of the gain and clamp transfer that catches the eight-track draw's surviving `wpc_cfg_to_rww` mutant (`--mutant`) |
 | `make fifo_stress` | measurement FIFO stress test of random resets, about 10 s |
@@ -232,8 +235,8 @@ A stage is redone when the content of its inputs or settings changes, not their 
 so a different value redoes every stage. Runs 015 to 030 used `make NUM_THREADS=6`. On six
 threads the chain from synthesis to the GDS took 1 h 32 min for wpc (run 026, three ECO rounds)
 and 1 h 17 min for wpc8 (run 030, four ECO rounds, on another machine than run 028's 2 h), most of it in global
-placement, detailed routing and the ECO rounds; `make signoff` then takes about an hour more
-(run 030: sign-off 20 min and the project scripts 26 min, side by side).
+placement, detailed routing and the ECO rounds; `make signoff` then takes one to two hours more
+(run 035: sign-off 53 min, then the project scripts 51 min, with both levels side by side).
 
 ## Repository
 
@@ -306,14 +309,20 @@ kit's model. Copies with the FIFO's write side entirely without its reset, or wi
 clamp never sent again after a clk_rww reset, were already caught by the runs `lock` and
 `resets`.
 
-The four-state simulation runs on the RTL (`make four_state`, in CI) and on a netlist
-(`make four_state_netlist`, the final netlist unless `FOUR_STATE_NETLIST` names another). After
+The four-state simulation runs on the RTL (`make four_state`, in CI) and on the final netlist
+with the layout's delays at ss and ff (`make four_state_netlist`). A run without delays can't
+judge the final netlist, whose SRAM clock pins sit behind more cells than the flip-flops that
+drive their inputs. The cells take their delays from the SDF of the extracted layout, the wires
+become delayed assignments in a copy of the netlist, each domain's inputs change 1 ns after its
+mean clock arrival, and the kit's SRAM model takes its read delay and output hold from the
+macros' timing view (`runs/035-four-state-layout-delays.rst`). After
 the resets it checks that every control output stays known, and it sends gain, clamp and drop
 counts across clk_rww and reads them back: `DROPS[t]` must read 8 on every track, and the
 accumulators must show the errors that the written gain and clamp give. The request and
 acknowledge registers of the two handshakes had no reset, so their loop stayed unknown there,
 and the specification's section on resets now gives the reset of each side. The RTL and its
-netlist from `make synth` pass all 59 checks, and so does the final netlist of run 016. The
+netlist from `make synth` pass all 59 checks, and so do the final netlist of run 016 without
+delays and that of run 033 with the layout's delays. The
 routed netlist of run 006, made before that change, failed 21 of them: every `DROPS[t]` and
 every accumulator sum read unknown, while its control outputs stayed known. `scan_out` is only reported, because in functional mode it shows the last
 flip-flop of each chain, which can be a data register that nothing has written.
